@@ -574,6 +574,15 @@ limit is shared between the levels, because their drops add: 1% inside the
 tile and 2% at the top, measured at the typical corner with the workload's
 activity.
 
+The chip feeds the macro from supply bumps over its M9 straps. The top's drop
+is measured with one feed point per rail on every M9 strap, where the strap
+crosses the rail's M8 straps nearest a quarter and three quarters of the die
+height: VDD at y = 30.28 um and 95.08 um, VSS at y = 26.68 um and 91.48 um,
+on the 14 straps of each rail at a pitch of 43.2 um. That is a bump pitch of
+43.2 um in x and about 65 um in y for each rail. Sign-off takes these 28
+points per rail as its sources. A chip that feeds the straps more sparsely
+must measure the drop again.
+
 Test
 ----
 
@@ -582,3 +591,22 @@ two chains with ports on its north edge, and the top has four chains of its
 own. No chain is longer than 1,000 flops. ASAP7's scan flop has only an
 inverted output, so every chain inverts at each stage. In ``func`` the case
 analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of ``rtl/`` in commit ``1a6801a``, the last
+change to it, with ``NUM_TILES`` = 16. Both levels were taken from that RTL
+through routing, sign-off and the cluster checks without a further change.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and the change names it.
+
+The frozen RTL gives these outlines:
+
+=========================  =====================================================================
+item                       value
+=========================  =====================================================================
+tile outline               64.920 x 47.520 um, 3,085.0 um2, from 1,718.7 um2 of synthesized cells with scan at 58% starting utilization
+die outline                593.688 x 118.530 um, 70,369.8 um2, aspect 5.01
+tiles                      16 in two rows of 8, column pitch 72.576 um, row pitch 51.840 um
+=========================  =====================================================================

@@ -85,3 +85,14 @@ the platform's wire estimates. Records of the runs are beside this table.
      - not kept
      - 13,617 and 47,401 fill
      - :doc:`top_route`
+   * - top-3
+     - cesme_stc
+     - repair stage on the routed top, GDS, sign-off PASS
+     - +12.0
+     - 0
+     - +2.1 at FF
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,794.3
+     - 13,716 and 47,386 fill
+     - :doc:`top_signoff`

@@ -77,3 +77,26 @@ output_ns = [0.0, 2.0]
 name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
+
+# Feed points of the chip's supply bumps: on every M9 strap, where it
+# crosses the rail's M8 straps nearest a quarter and three quarters of the
+# die height, as the specification's power section states
+[power]
+sources.VDD = [
+  ["M9", 13.328, 30.28], ["M9", 13.328, 95.08], ["M9", 56.528, 30.28], ["M9", 56.528, 95.08],
+  ["M9", 99.728, 30.28], ["M9", 99.728, 95.08], ["M9", 142.928, 30.28], ["M9", 142.928, 95.08],
+  ["M9", 186.128, 30.28], ["M9", 186.128, 95.08], ["M9", 229.328, 30.28], ["M9", 229.328, 95.08],
+  ["M9", 272.528, 30.28], ["M9", 272.528, 95.08], ["M9", 315.728, 30.28], ["M9", 315.728, 95.08],
+  ["M9", 358.928, 30.28], ["M9", 358.928, 95.08], ["M9", 402.128, 30.28], ["M9", 402.128, 95.08],
+  ["M9", 445.328, 30.28], ["M9", 445.328, 95.08], ["M9", 488.528, 30.28], ["M9", 488.528, 95.08],
+  ["M9", 531.728, 30.28], ["M9", 531.728, 95.08], ["M9", 574.928, 30.28], ["M9", 574.928, 95.08],
+]
+sources.VSS = [
+  ["M9", 9.728, 26.68], ["M9", 9.728, 91.48], ["M9", 52.928, 26.68], ["M9", 52.928, 91.48],
+  ["M9", 96.128, 26.68], ["M9", 96.128, 91.48], ["M9", 139.328, 26.68], ["M9", 139.328, 91.48],
+  ["M9", 182.528, 26.68], ["M9", 182.528, 91.48], ["M9", 225.728, 26.68], ["M9", 225.728, 91.48],
+  ["M9", 268.928, 26.68], ["M9", 268.928, 91.48], ["M9", 312.128, 26.68], ["M9", 312.128, 91.48],
+  ["M9", 355.328, 26.68], ["M9", 355.328, 91.48], ["M9", 398.528, 26.68], ["M9", 398.528, 91.48],
+  ["M9", 441.728, 26.68], ["M9", 441.728, 91.48], ["M9", 484.928, 26.68], ["M9", 484.928, 91.48],
+  ["M9", 528.128, 26.68], ["M9", 528.128, 91.48], ["M9", 571.328, 26.68], ["M9", 571.328, 91.48],
+]
