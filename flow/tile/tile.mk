@@ -112,7 +112,7 @@ TILE_FINAL_ENV := $(TILE_OPENROAD_ENV) LIBS_FF TILE_FLOW_SDC RCX_RULES
 TILE_GDS_ENV := KLAYOUT_TECH TECH_LEF CELL_LEFS CELL_GDS
 TILE_VIEW_ENV := $(TILE_OPENROAD_ENV) LIBS_TT LIBS_FF
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-cts tile-global-route tile-detail-route tile-final tile-gds tile-views ci-tile tile-pin-doc tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-cts tile-global-route tile-detail-route tile-final tile-gds tile-views tile-image ci-tile tile-pin-doc tile-clean
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
@@ -125,6 +125,7 @@ tile-detail-route: $(TILE_DIR)/6_2_detail_route.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_VIEWS)/$(TILE).lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+tile-image: $(TILE_DIR)/6_final.png
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and the values of its
@@ -217,6 +218,17 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.gds.stamp
 	  || { tail -20 $(TILE_LOGS)/6_final_gds.log; echo "FAILED: GDS, see $(TILE_LOGS)/6_final_gds.log"; exit 1; }
 	@grep -E 'ERROR|WARNING' $(TILE_LOGS)/6_final_gds.log || true
 	@mv $(TILE_DIR)/6_final.tmp.gds $@
+
+# Picture of the routed tile, with its signal and clock wires
+$(TILE_DIR)/6_final.png.stamp: $(TILE_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ --files $(TILE_DIR)/6_final.def flow/common/layout_image.py
+
+$(TILE_DIR)/6_final.png: $(TILE_DIR)/6_final.png.stamp
+	@echo "klayout flow/common/layout_image.py"
+	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(TILE_DIR)/6_final.def \
+	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS))" -rd image_file=$@ -rd width=2000 -rd wires=1 \
+	  > $(TILE_LOGS)/6_final_image.log 2>&1 \
+	  || { tail -20 $(TILE_LOGS)/6_final_image.log; echo "FAILED: tile image, see $(TILE_LOGS)/6_final_image.log"; exit 1; }
 
 # Views for the top level
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/views.stamp

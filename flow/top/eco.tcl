@@ -146,7 +146,60 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 global_route -start_incremental
+
+# Nets that the repairs below create or change have no extracted
+# parasitics, and without any a new buffer looks as if it drove no wire:
+# hold repair then stacked buffers whose routed wires cost 30 ps of setup.
+# Every net gets the placement estimate, which the repairs keep up to date
+# on the nets they touch, and the extracted parasitics then replace it on
+# every net that the extraction covers.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/6_2_detail_route.spef
+}
 repair_design
+
+# Strip registers on the routed wires
+# The strips' registers were matched to the tiles' flops on the global
+# route's estimate, and the column buffers above have since moved the tile
+# pins. On the extracted wires the strips' registers came out about 25 ps
+# before the tiles' flops, so each strip tap, and then each gate or
+# stand-in below it, takes delay buffers again until its registers' mean
+# arrival is within half a step of the tile pins' mean plus the middle of
+# the tile's own insertion, plus TOP_ECO_TILE_OFFSET_PS. That offset is how
+# much later the tiles' flops arrive in the flat cluster than the view's pin
+# and the middle of its insertion tell: the view's tree starts from an ideal
+# edge at the pin, and the tile's flops sit above the middle of its range.
+# Buffers are only added, so every net keeps its extracted parasitics, and
+# the buffers' own nets, a few um long, have none.
+source flow/top/clock_match.tcl
+set step $::env(TOP_CTS_DELAY_STEP_PS)
+set target [expr {[clock_target SS] + $::env(TOP_ECO_TILE_OFFSET_PS)}]
+set clock_delays 0
+for {set round 0} {$round < 20} {incr round} {
+  set deficits [clock_deficits SS $target]
+  set changed 0
+  dict for {tap heads} $deficits {
+    if {[tcl::mathfunc::min {*}[dict values $heads]] > $step} {
+      clock_delay_ahead $tap A
+      incr changed
+    }
+  }
+  if {!$changed} {
+    dict for {tap heads} $deficits {
+      dict for {head deficit} $heads {
+        if {$deficit > $step / 2.0} {
+          clock_delay_ahead $head [clock_head_input [$block findInst $head]]
+          incr changed
+        }
+      }
+    }
+  }
+  if {!$changed} break
+}
+set values [concat {*}[lmap {tap heads} [clock_deficits SS $target] { dict values $heads }]]
+puts [format "eco: %d strip delay buffers, groups from %.1f to %.1f ps short of %.1f ps at SS" $clock_delays \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
 
 # A net that crosses a tile can't take a buffer in its middle, where no row
 # is, and the estimate before routing underrates its far end's edge, so
@@ -166,7 +219,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $long_wires long wire drivers made stronger"
 
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+
+# Setup after hold repair
+# Hold buffers at an input port lengthen its setup path too, and sign-off
+# and flat timing count the port budgets from different means (the top's
+# own registers against every flop in the cluster). Paths with less than
+# TOP_ECO_SETUP_MARGIN_PS are repaired without removing buffers, so that the
+# hold buffers stay, and hold is repaired again after it.
+if {$::env(TOP_ECO_SETUP_MARGIN_PS) > 0} {
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+}
 
 # Hold in scan shift
 # The flow's constraints leave rst_n without a hold check, but in shift the
@@ -176,7 +240,7 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 
 unset_path_exceptions -hold -from [get_ports rst_n]
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
 set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -2,7 +2,7 @@
 source flow/common/corners.tcl
 read_liberty -corner SS $::env(TILE_LIB_SS)
 read_liberty -corner FF $::env(TILE_LIB_FF)
-read_db $::env(TOP_DIR)/6_3_eco.odb
+read_db $::env(TOP_DIR)/6_4_hold_eco.odb
 source flow/common/design_setup.tcl
 source flow/top/clock_arrival.tcl
 
@@ -54,7 +54,8 @@ read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set stage 6_final
-set stage_lines [list "antenna_nets $antenna_nets" {*}[split [string trim [exec cat $report_dir/6_3_eco.rpt]] "\n"]]
+set stage_lines [list "antenna_nets $antenna_nets" {*}[split [string trim [exec cat $report_dir/6_3_eco.rpt]] "\n"] \
+  {*}[split [string trim [exec cat $report_dir/6_4_hold_eco.rpt]] "\n"]]
 source flow/top/stage_report.tcl
 report_design_area
 

@@ -91,6 +91,26 @@ export TOP_TRIM_CELLS := BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_
   BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export TOP_SHIFT_SDC := constraints/cesme_stc_shift.sdc
 
+# Hold margin of the repair on the routed wires. Routing every net again
+# after it moves hold by up to 7 ps, so it keeps more than the earlier
+# stages' margin.
+export TOP_ECO_HOLD_MARGIN_PS := 10
+# The strips' registers are matched on the routed wires to the tile pins'
+# mean plus the middle of the view's insertion plus this offset. Run top-6
+# read the tiles' flops 10.5 ps later than that in the flat cluster
+# (411.9 ps against 401.4 ps at SS, midway between early and late), but an
+# offset of 10 ps (runs top-7 and top-8) left a hold miss at FF on
+# scan_in[33] after the final route, so it stays at 0 (see the runs' record).
+export TOP_ECO_TILE_OFFSET_PS := 0
+# Setup margin of a repair after hold repair on the routed wires (0: none).
+# With 15 ps (run top-8) flat setup passed, but hold then missed at FF.
+export TOP_ECO_SETUP_MARGIN_PS := 0
+# Margins of the last hold repair, which swaps cells to RVT on the routed
+# wires: the hold slack it aims for, and the setup slack that a swapped cell
+# must keep
+export TOP_POST_HOLD_MARGIN_PS := 0
+export TOP_POST_SETUP_MARGIN_PS := 15
+
 # The tile's layout for the top's GDS
 export TILE_GDS ?= build/stc_tile/6_final.gds
 
@@ -108,7 +128,9 @@ TOP_ROUTE_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_SI
   TOP_CTS_MATCH_CORNER TOP_CTS_DELAY_STEP_PS TOP_CTS_DELAY_CELL
 TOP_DETAIL_ROUTE_ENV := TECH_LEF CELL_LEFS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS
 TOP_ECO_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
-  TOP_FILL_CELLS TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_LONG_WIRE_BUFFER TOP_LONG_WIRE_UM TOP_TRIM_CELLS TOP_FLOW_SDC TOP_SHIFT_SDC
+  TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN_PS TOP_ECO_TILE_OFFSET_PS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_CTS_DELAY_CELL TOP_CTS_DELAY_STEP_PS TOP_LONG_WIRE_BUFFER TOP_LONG_WIRE_UM TOP_TRIM_CELLS TOP_FLOW_SDC TOP_SHIFT_SDC
+TOP_HOLD_ECO_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_POST_HOLD_MARGIN_PS \
+  TOP_POST_SETUP_MARGIN_PS TOP_FLOW_SDC TOP_SHIFT_SDC
 TOP_FINAL_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF RCX_RULES
 TOP_GDS_ENV := KLAYOUT_TECH TECH_LEF CELL_LEFS CELL_GDS TILE_LEF TILE_GDS
 TOP_CTS_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_CTS_TRUNK_CELL TOP_CTS_SPINE_CELL \
@@ -117,7 +139,7 @@ TOP_CTS_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_CTS_
   TOP_CTS_STRIP_LEAF_CELL TOP_CTS_LEAF_SINKS TOP_CTS_LEAF_SPAN_UM TOP_CTS_MATCH_CORNER TOP_CTS_TREE_CELLS TOP_CTS_DELAY_CELL TOP_CTS_DELAY_STEP_PS TOP_SETUP_MARGIN_PS \
   TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-detail-route top-eco top-final top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-detail-route top-eco top-hold-eco top-final top-gds \
   top-image ci-top top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
@@ -128,6 +150,7 @@ top-cts: $(TOP_DIR)/5_cts.odb
 top-global-route: $(TOP_DIR)/6_1_global_route.odb
 top-detail-route: $(TOP_DIR)/6_2_detail_route.odb
 top-eco: $(TOP_DIR)/6_3_eco.odb
+top-hold-eco: $(TOP_DIR)/6_4_hold_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 top-image: $(TOP_DIR)/4_place.png $(TOP_DIR)/6_final.png
@@ -165,10 +188,17 @@ $(TOP_DIR)/6_2_detail_route.spef.stamp: $(TOP_DIR)/6_2_detail_route.odb FORCE
 
 $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_detail_route.spef FORCE
 	@$(STAMP) $@ --files $(TOP_DIR)/6_2_detail_route.odb $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/eco.tcl \
-	  flow/top/clock_arrival.tcl flow/common/corners.tcl flow/common/design_setup.tcl $(TOP_SDC_FILES) \
+	  flow/top/clock_arrival.tcl flow/top/clock_match.tcl flow/common/corners.tcl flow/common/design_setup.tcl $(TOP_SDC_FILES) \
 	  $(TOP_SHIFT_SDC) --env $(TOP_ECO_ENV)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_3_eco.odb FORCE
+$(TOP_DIR)/6_3_eco.spef.stamp: $(TOP_DIR)/6_3_eco.odb FORCE
+	@$(STAMP) $@ --files $< flow/top/extract.tcl --env RCX_RULES
+
+$(TOP_DIR)/6_4_hold_eco.stamp: $(TOP_DIR)/6_3_eco.spef FORCE
+	@$(STAMP) $@ --files $(TOP_DIR)/6_3_eco.odb $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/hold_eco.tcl flow/common/corners.tcl \
+	  flow/common/design_setup.tcl $(TOP_SDC_FILES) $(TOP_SHIFT_SDC) --env $(TOP_HOLD_ECO_ENV)
+
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_hold_eco.odb FORCE
 	@$(STAMP) $@ --files $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/final.tcl flow/top/clock_arrival.tcl \
 	  flow/top/stage_report.tcl flow/common/corners.tcl flow/common/design_setup.tcl $(TOP_SDC_FILES) --env $(TOP_FINAL_ENV)
 
@@ -208,6 +238,13 @@ $(TOP_DIR)/6_2_detail_route.spef: $(TOP_DIR)/6_2_detail_route.spef.stamp
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp
 	$(call run_openroad,flow/top/eco.tcl,$(TOP_LOGS)/6_3_eco.log,^eco:|^drc_violations|^worst)
 
+$(TOP_DIR)/6_3_eco.spef: $(TOP_DIR)/6_3_eco.spef.stamp
+	$(call run_openroad,flow/top/extract.tcl,$(TOP_LOGS)/6_3_extract.log,ERROR,\
+	  EXTRACT_DB=$(TOP_DIR)/6_3_eco.odb EXTRACT_SPEF=$@)
+
+$(TOP_DIR)/6_4_hold_eco.odb: $(TOP_DIR)/6_4_hold_eco.stamp
+	$(call run_openroad,flow/top/hold_eco.tcl,$(TOP_LOGS)/6_4_hold_eco.log,^hold eco:)
+
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
 	$(call run_openroad,flow/top/final.tcl,$(TOP_LOGS)/6_final.log,^[a-z_0-9]+ -?[0-9.]+( -?[0-9.]+)?$$)
 
@@ -229,22 +266,22 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.gds.stamp
 
 # Picture of the routed top level
 $(TOP_DIR)/6_final.png.stamp: $(TOP_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ --files $(TOP_DIR)/6_final.def $(TILE_LEF) flow/top/layout_image.py
+	@$(STAMP) $@ --files $(TOP_DIR)/6_final.def $(TILE_LEF) flow/common/layout_image.py
 
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.png.stamp
-	@echo "klayout flow/top/layout_image.py"
-	@klayout -zz -r flow/top/layout_image.py -rd def_file=$(TOP_DIR)/6_final.def \
+	@echo "klayout flow/common/layout_image.py"
+	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_DIR)/6_final.def \
 	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF))" -rd image_file=$@ -rd width=3000 -rd wires=1 \
 	  > $(TOP_LOGS)/6_final_image.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/6_final_image.log; echo "FAILED: top image, see $(TOP_LOGS)/6_final_image.log"; exit 1; }
 
 # Picture of the placed top level
 $(TOP_DIR)/4_place.png.stamp: $(TOP_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ --files $< $(TILE_LEF) flow/top/layout_image.py
+	@$(STAMP) $@ --files $< $(TILE_LEF) flow/common/layout_image.py
 
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.png.stamp
-	@echo "klayout flow/top/layout_image.py"
-	@klayout -zz -r flow/top/layout_image.py -rd def_file=$(TOP_DIR)/4_place.def \
+	@echo "klayout flow/common/layout_image.py"
+	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_DIR)/4_place.def \
 	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF))" -rd image_file=$@ -rd width=3000 \
 	  > $(TOP_LOGS)/4_place_image.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/4_place_image.log; echo "FAILED: top image, see $(TOP_LOGS)/4_place_image.log"; exit 1; }

@@ -1,4 +1,4 @@
-# Picture of the top level from its DEF, run as klayout -zz -r with -rd settings
+# Picture of a level (the tile or the top) from its DEF, run as klayout -zz -r with -rd settings
 import pya
 
 options = pya.LoadLayoutOptions()
