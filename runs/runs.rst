@@ -96,3 +96,69 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,794.3
      - 13,716 and 47,386 fill
      - :doc:`top_signoff`
+   * - top-4
+     - cesme_stc
+     - repair stage: strips matched on the routed wires, hold margin 5 ps
+     - +6.0
+     - 0
+     - -2.3 at FF
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`top_repair`
+   * - top-5
+     - cesme_stc
+     - as top-4, hold margin 10 ps
+     - -19.6
+     - not kept
+     - +3.2 at FF
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`top_repair`
+   * - top-6
+     - cesme_stc
+     - as top-5, placement estimates for new nets; GDS, sign-off PASS
+     - +2.0
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,860.6
+     - 14,626 and 47,550 fill
+     - :doc:`top_repair`
+   * - top-7
+     - cesme_stc
+     - as top-6, strip target 10 ps later
+     - +6.6
+     - 0
+     - -1.6 at FF
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`top_repair`
+   * - top-8
+     - cesme_stc
+     - as top-7, setup repair after hold repair; cluster checks pass
+     - +13.0
+     - 0
+     - -2.1 at FF
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`top_repair`
+   * - top-9
+     - cesme_stc
+     - as top-6, setup repair after hold repair; found no path under its margin
+     - +2.4
+     - 0
+     - +4.0 at FF
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`top_repair`

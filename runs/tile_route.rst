@@ -48,3 +48,9 @@ which the tile keeps for a uniform test port set; it is now listed with its
 reason. Four mutants survive within the bars and are listed in the README.
 The hold margins of 4.6 ps on scan-in and 5.1 ps on link inputs leave little
 for flat timing, which reads hold inside a block 4 to 6 ps worse.
+
+.. figure:: stc_tile_route.png
+
+   The routed tile of run tile-4 (``make tile-image``): flops in red, other
+   cells in orange, signal and clock wires from M2 (grey) to M6 (red). The
+   supply wires are left out.

@@ -12,14 +12,14 @@ hardened once and placed 16 times under the top level (`cesme_stc`).
 
 Both levels give **SIGNOFF PASS** from the installed `signoff` command: the
 tile (run tile-4) and the top with the 16 tile views at full size (run
-top-3), in both modes at SS, TT and FF. One target that `signoff` does not
-measure is still missed: flat timing of the whole cluster reads -12.5 ps of
+top-6), in both modes at SS, TT and FF. One target that `signoff` does not
+measure is still missed: flat timing of the whole cluster reads -7.8 ps of
 setup on one port path (see Open items). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`),
-built from the RTL and flow of commit `8d9b13c`. Sign-off figures are from
+built from the RTL and flow of commit `cb4036a`. Sign-off figures are from
 `signoff run signoff/NAME.toml --record` on the final databases
 (`runs/signoff.csv`); cluster figures are from `make own-checks` on the same
 databases. Slack is at SS with 5% derates and 27 ps setup uncertainty; hold
@@ -29,24 +29,24 @@ at FF with 10 ps.
 |---|---|---|---|
 | setup, tile | slack >= 0 at 889 ps, SS | +13.8 ps | tile-4, sign-off |
 | hold, tile | slack >= 0 at FF | +4.6 ps | tile-4, sign-off |
-| setup, top | slack >= 0 in every mode and corner | +12.0 ps (func SS) | top-3, sign-off |
-| hold, top | slack >= 0 in every mode and corner | +2.1 ps (FF), +19.0 ps (SS) | top-3, sign-off |
-| flat timing of the cluster | slack >= 0, both modes, SS and FF | **setup -12.5 ps func SS (open)**; hold +2.2 ps FF, +19.0 ps SS | top-3 and tile-4, `make check-flat-timing` |
-| clock insertion, clock pin to any flop | at most 595 ps | 468.0 ps at SS, 304.9 ps at FF, flat | top-3 and tile-4, `make check-clock-tree` |
-| clock skew, flat cluster | at most 100 ps | 91.2 ps at SS, 66.9 ps at FF | same |
-| adjacent tiles' clock-pin arrival | at most 15 ps | 13.3 ps at SS, 6.2 ps at FF | same |
-| SLVT share | at most 25% of cells | 3.86% tile, 0.07% top, 3.63% flat | `make check-slvt` |
-| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival; sign-off slack passes | top-3, sign-off |
-| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-3, `make own-floorplan` |
-| outline | about 5:1 | 593.688 x 118.530 um, 5.01 | top-3 |
+| setup, top | slack >= 0 in every mode and corner | +2.0 ps (func SS) | top-6, sign-off |
+| hold, top | slack >= 0 in every mode and corner | +3.7 ps (FF), +27.1 ps (SS) | top-6, sign-off |
+| flat timing of the cluster | slack >= 0, both modes, SS and FF | **setup -7.8 ps func SS (open)**; hold +4.6 ps FF, +20.2 ps SS | top-6 and tile-4, `make check-flat-timing` |
+| clock insertion, clock pin to any flop | at most 595 ps | 466.7 ps at SS, 304.3 ps at FF, flat | top-6 and tile-4, `make check-clock-tree` |
+| clock skew, flat cluster | at most 100 ps | 49.8 ps at SS, 45.4 ps at FF | same |
+| adjacent tiles' clock-pin arrival | at most 15 ps | 12.2 ps at SS, 6.2 ps at FF | same |
+| SLVT share | at most 25% of cells | 3.86% tile, 0.07% top, 3.61% flat | top-6 and tile-4, `make check-slvt` |
+| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival; sign-off slack passes | top-6, sign-off |
+| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-6, `make own-floorplan` |
+| outline | about 5:1 | 593.688 x 118.530 um, 5.01 | top-6 |
 | tile starting utilization | 58% | 58.0% | tile-3 |
-| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-3 |
-| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-4, top-3 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile within 1% (sign-off); top 1.16% VSS, 1.11% VDD at the specification's feed points | tile-4, top-3, `signoff run --only power,ir` |
-| power | none stated | 92.1 mW for the cluster, 5.07 mW a tile (workload, TT) | top-3, sign-off |
-| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-3, `make check-links` |
-| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-3, `make check-pins` |
-| scan chains | at most 1,000 flops | tile 835 and 834, top 447, 446, 786, 785; all 36 shift in simulation | tile-3, top-1 |
+| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-6 |
+| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-4, top-6 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile within 1%; top 1.16% VSS, 1.11% VDD at the specification's feed points | tile-4, top-6, sign-off |
+| power | none stated | 92.5 mW for the cluster, 5.07 mW a tile (workload, TT) | top-6, sign-off |
+| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-6, `make check-links` |
+| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-6, `make check-pins` |
+| scan chains | at most 1,000 flops | tile 835 and 834, top 446, 445, 795 and 794; all 36 shift 64 bits in simulation of the routed netlists | tile-4, top-6, `make check-scan` |
 | throughput | at least 0.95 beats per cycle | 0.9956 | testbench workload |
 | testbench, coverage | every run passes, 90% lines and branches | 11 of 11 runs, 100% lines, 99.4% branches | `signoff run --only bench,coverage` |
 | mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
@@ -78,6 +78,8 @@ with pytest, and the ASAP7 platform under `$FLOW_HOME`.
   every step that failed.
 - `make check-floorplan` holds both placed levels to the floorplan and scan
   targets.
+- `make tile-image top-image` draws the routed tile and the placed and
+  routed top, as in `runs/`.
 
 `build/` is where every stage writes. It is not part of the repository.
 
@@ -114,15 +116,19 @@ For the first three, the only trace is in `m_axis_tdata` while
 
 ## Open items
 
-- Flat timing, func mode at SS: -12.5 ps of setup on one endpoint,
-  `s_axis_tuser` into `u_ingress.gen_slice[4].pixel_valid_reg`, where
-  sign-off reads +12.0 ps. Flat timing counts the port budget from the mean
-  clock arrival over all flops, the tiles' included, which lies about 25 ps
-  after the mean over the top's own registers. The strips' registers sit on
-  average about 40 ps before the tiles' flops, where the specification's
-  clocking puts them level (`runs/top_signoff.rst`).
-- The flat skew (91.2 ps at SS) and the adjacent tiles' difference (13.3 ps)
-  pass with little margin, for the same reason and because the repair stage
-  routes the clock nets again after it has trimmed them.
+- Flat timing, func mode at SS: -7.8 ps of setup on one endpoint,
+  `m_axis_tready` into the enable of the output stage's clock gate copy
+  `u_output_stage.u_output_gate.u_icg_copy1`, where sign-off reads +2.0 ps.
+  Flat timing counts the port budget from the mean clock arrival over all
+  flops, which lies 10 ps after the mean over the top's own registers: the
+  strips' registers sit on average 11.5 ps before the tiles' flops
+  (`runs/top_repair.rst`). Matching the strips 10 ps later and repairing
+  setup after hold (run top-8) passed every cluster check, but the final
+  route then left top-level hold at -2.1 ps at FF on `scan_in[33]`, and a
+  swap of that path's cells to RVT reached only -0.4 ps.
+- The repair stage's own timing and the routed wires after it differ by
+  12 ps and more on some port paths (top-8, top-6), since the stage routes
+  every signal net again. The cause is not found; it decides both misses
+  above.
 - The top's DRC in sign-off ran on 144 of the die's 720 windows, as the
   command chooses; the rest were not checked.
