@@ -126,9 +126,11 @@ For the first three, the only trace is in `m_axis_tdata` while
   setup after hold (run top-8) passed every cluster check, but the final
   route then left top-level hold at -2.1 ps at FF on `scan_in[33]`, and a
   swap of that path's cells to RVT reached only -0.4 ps.
-- The repair stage's own timing and the routed wires after it differ by
-  12 ps and more on some port paths (top-8, top-6), since the stage routes
-  every signal net again. The cause is not found; it decides both misses
-  above.
+- The repair stage routes every signal net again, and on some port paths
+  its own timing and the extracted wires after it differ by 12 ps and more
+  (top-6, top-8). Which part of the new route moves them is not found; it
+  decides both misses above.
+- The top's sign-off margins are thin: +2.0 ps of setup (func SS) and
+  +3.7 ps of hold (FF), both on port paths.
 - The top's DRC in sign-off ran on 144 of the die's 720 windows, as the
   command chooses; the rest were not checked.
