@@ -47,3 +47,9 @@ against = "mean"
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 0.95
+
+# cluster outline, fixed at RTL freeze: 593.688 x 118.530 um, from tiles at
+# 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 70370.0

@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# tile outline, fixed at RTL freeze: 64.920 x 47.520 um, from 58% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3085.0

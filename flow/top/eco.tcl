@@ -5,6 +5,7 @@ read_liberty -corner SS $::env(TILE_LIB_SS)
 read_liberty -corner FF $::env(TILE_LIB_FF)
 read_db $::env(TOP_DIR)/6_2_detail_route.odb
 source flow/common/design_setup.tcl
+source flow/top/endpoint_slack.tcl
 
 set out_dir $::env(TOP_DIR)
 set report_dir $out_dir/reports
@@ -219,18 +220,66 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $long_wires long wire drivers made stronger"
 
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+# Port reference after the strip match
+# The port budgets count from the register whose clock arrival lay nearest
+# the mean when the constraints were read, before the strip delay buffers
+# above moved the mean. In top-6 every port path's launch moved by 8 ps
+# between this stage and the final route, so the constraints are read
+# again and the repairs below see the final reference.
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+puts "eco: port reference [array names ::clock_arrival::chosen]"
 
-# Setup after hold repair
+# Hold and setup repair
 # Hold buffers at an input port lengthen its setup path too, and sign-off
 # and flat timing count the port budgets from different means (the top's
 # own registers against every flop in the cluster). Paths with less than
 # TOP_ECO_SETUP_MARGIN_PS are repaired without removing buffers, so that the
 # hold buffers stay, and hold is repaired again after it.
-if {$::env(TOP_ECO_SETUP_MARGIN_PS) > 0} {
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
+proc eco_repair {} {
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+  if {$::env(TOP_ECO_SETUP_MARGIN_PS) > 0} {
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+  }
 }
+
+# Legalization of the new and resized cells
+# Every other cell stays where it was routed. A cell that an earlier round
+# has legalized with its present master stays too.
+set legalized {}
+proc eco_legalize {} {
+  global block before legalized
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne "PLACED"} continue
+    if {(![dict exists $before $name] || [lindex [dict get $before $name] 1] ne $master) &&
+        ![dict exists $legalized $name $master]} {
+      $inst setPlacementStatus PLACED
+      dict set legalized $name $master 1
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {100 60}
+}
+
+eco_repair
+write_endpoint_slack $report_dir/6_3_endpoints_repair.txt
+
+# Second round on the legal places
+# Legalization moves the new buffers, and their nets keep the estimate of
+# the places where the repair put them. Every net takes the placement
+# estimate again and then its extracted parasitics, as above, and the
+# repairs run once more.
+eco_legalize
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/6_2_detail_route.spef
+}
+eco_repair
+write_endpoint_slack $report_dir/6_3_endpoints_legal.txt
 
 # Hold in scan shift
 # The flow's constraints leave rst_n without a hold check, but in shift the
@@ -241,18 +290,14 @@ unset_path_exceptions -hold -from [get_ports rst_n]
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+eco_legalize
 set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
     lappend new_cells $inst
     $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement -max_displacement {100 60}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq "PLACED"} {
+  } elseif {[lindex [dict get $before $name] 0] eq "PLACED"} {
     $inst setPlacementStatus PLACED
   }
 }

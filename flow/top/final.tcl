@@ -5,6 +5,7 @@ read_liberty -corner FF $::env(TILE_LIB_FF)
 read_db $::env(TOP_DIR)/6_4_hold_eco.odb
 source flow/common/design_setup.tcl
 source flow/top/clock_arrival.tcl
+source flow/top/endpoint_slack.tcl
 
 set out_dir $::env(TOP_DIR)
 set report_dir $out_dir/reports
@@ -58,6 +59,7 @@ set stage_lines [list "antenna_nets $antenna_nets" {*}[split [string trim [exec 
   {*}[split [string trim [exec cat $report_dir/6_4_hold_eco.rpt]] "\n"]]
 source flow/top/stage_report.tcl
 report_design_area
+write_endpoint_slack $report_dir/6_final_endpoints.txt
 
 foreach file {6_final.def 6_final.v 6_final.spef 6_final.odb} {
   file rename -force $out_dir/$file.tmp $out_dir/$file

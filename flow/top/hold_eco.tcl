@@ -1,28 +1,32 @@
-# cesme_stc hold repair on the extracted wires of the repaired top by
-# threshold voltage swaps alone, with no cell moved and no wire changed
+# cesme_stc repair on the extracted wires of the repaired top by threshold
+# voltage swaps alone, with no cell moved and no wire changed
 #
-# The repair stage routes every signal net again, and that route moves hold
+# The repair stage routes every signal net again, and that route moves slack
 # by 12 ps and more from the stage's own estimate (run top-8: scan_in[33] into
 # the output stage's first scan register, +10 ps in the stage, -2.1 ps after
 # extraction). A further repair with buffers needs a route of its own, and
 # the router, with every other wire in place, left shorts to the supply at
-# the new buffers' nets (tried on run top-8). An LVT or SLVT cell and its
-# RVT twin share one layout but for the implant, so this stage swaps cells
-# on the paths that are left below the margin to RVT, the slowest flavour
-# in the flow's libraries, as long as setup keeps its margin through them.
-# The routed database and its parasitics stay valid, and only the GDS
-# changes.
+# the new buffers' nets (tried on run top-8). An RVT, LVT or SLVT cell and
+# its twins share one layout but for the implant, so this stage swaps cells
+# on the paths that are left below a margin: towards RVT on hold paths, as
+# long as setup keeps its margin through them, and towards SLVT on setup
+# paths, as long as hold keeps its margin. The routed database and its
+# parasitics stay valid, so the stage's timing is the final one, and only
+# the GDS changes.
 source flow/common/corners.tcl
 read_liberty -corner SS $::env(TILE_LIB_SS)
 read_liberty -corner FF $::env(TILE_LIB_FF)
 read_db $::env(TOP_DIR)/6_3_eco.odb
 source flow/common/design_setup.tcl
+source flow/top/endpoint_slack.tcl
 
 set out_dir $::env(TOP_DIR)
 set report_dir $out_dir/reports
 set block [ord::get_db_block]
-set margin $::env(TOP_POST_HOLD_MARGIN_PS)
+set hold_margin $::env(TOP_POST_HOLD_MARGIN_PS)
 set setup_margin $::env(TOP_POST_SETUP_MARGIN_PS)
+set setup_target $::env(TOP_POST_SETUP_TARGET_PS)
+set hold_keep $::env(TOP_POST_HOLD_KEEP_PS)
 
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/6_3_eco.spef
@@ -30,51 +34,68 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+write_endpoint_slack $report_dir/6_4_endpoints_routed.txt
 
-proc hold_eco_slack {label} {
-  puts [format "hold eco: %s, hold %.1f ps at SS and %.1f ps at FF" $label \
+proc post_eco_slack {label {setup 1}} {
+  set hold [format "hold %.1f ps at SS and %.1f ps at FF" \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
+  if {$setup} {
+    set hold [format "setup %.1f ps at SS, %s" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] $hold]
+  }
+  puts "hold eco: $label, $hold"
 }
 
-# The RVT twin of a faster cell, or nothing
-proc rvt_twin {master_name} {
-  if {![regsub {_ASAP7_75t_(L|SL)$} $master_name {_ASAP7_75t_R} twin]} {
+# Twins of a cell, one step slower or faster, or nothing
+set flavours {SL L R}
+proc vt_twin {master_name step} {
+  global flavours
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
     return ""
   }
+  set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  set twin $stem[lindex $flavours $index]
   if {[[ord::get_db] findMaster $twin] eq "NULL"} {
     return ""
   }
   return $twin
 }
 
-# Worst setup slack at any pin of an instance, in ps
-proc setup_through {inst} {
+# Worst slack of one kind at any signal pin of an instance, in ps
+proc slack_through {inst kind} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $kind]
     if {$slack ne "" && abs($slack) < 1e20} {
-      set worst [expr {min($worst, [sta::time_sta_ui $slack])}]
+      set worst [expr {min($worst, $slack)}]
     }
   }
   return $worst
 }
 
-# One round: on each path below the margin, the cells from its endpoint
-# register back to its start are tried with their RVT twin, nearest first.
-# A swap stays if it raises the endpoint's hold slack and every pin of the
-# cell keeps the setup margin; the first that stays ends the path's turn.
-# Clock tree cells keep their flavour.
+# One round: on each path below its margin, the cells from its endpoint
+# back to its start are tried with their twin, nearest first. A swap stays
+# if it raises the endpoint's slack and every pin of the cell keeps the
+# other check's margin, and the first that stays ends the path's turn. Clock
+# tree cells keep their flavour.
 set swapped {}
-proc hold_eco_round {} {
-  global block margin setup_margin swapped
+proc post_eco_round {check} {
+  global block hold_margin setup_margin setup_target hold_keep swapped
+  if {$check eq "hold"} {
+    lassign [list min slack_min slack_max 1 $hold_margin $setup_margin {FF SS}] delay kind other step limit keep corners
+  } else {
+    lassign [list max slack_max slack_min -1 $setup_target $hold_keep {SS}] delay kind other step limit keep corners
+  }
   set changed 0
-  foreach corner {FF SS} {
+  foreach corner $corners {
     # The paths' pins are read before any other query, which would free the
     # paths (reading a path after a pin's slack crashed)
-    set ends [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 1000 \
+    set ends [find_timing_paths -path_delay $delay -corner $corner -slack_max $limit -group_path_count 1000 \
       -endpoint_path_count 1 -sort_by_slack]
     set paths [lmap end $ends { lmap point [get_property $end points] { get_full_name [get_property $point pin] } }]
     foreach names $paths {
@@ -91,11 +112,11 @@ proc hold_eco_round {} {
       }
       foreach inst $instances {
         set master [$inst getMaster]
-        set twin [rvt_twin [$master getName]]
+        set twin [vt_twin [$master getName] $step]
         if {$twin eq ""} continue
-        set hold [sta::time_sta_ui [get_property $endpoint slack_min]]
+        set slack [get_property $endpoint $kind]
         replace_cell [get_cells [$inst getName]] $twin
-        if {[sta::time_sta_ui [get_property $endpoint slack_min]] > $hold && [setup_through $inst] >= $setup_margin} {
+        if {[get_property $endpoint $kind] > $slack && [slack_through $inst $other] >= $keep} {
           lappend swapped [$inst getName]
           incr changed
           break
@@ -107,27 +128,37 @@ proc hold_eco_round {} {
   return $changed
 }
 
-proc hold_eco_repair {label} {
+proc post_eco_repair {check label {setup 1}} {
   for {set round 0} {$round < 20} {incr round} {
-    if {![hold_eco_round]} break
+    if {![post_eco_round $check]} break
   }
-  hold_eco_slack $label
+  post_eco_slack $label $setup
 }
 
-hold_eco_slack before
-hold_eco_repair "after swaps"
+# Setup first, then hold, in the flow's constraints
+post_eco_slack before
+post_eco_repair setup "after setup swaps"
+post_eco_repair hold "after hold swaps"
 
-# The same in scan shift, with the reset's hold check of the shift
-# constraints (see the repair stage)
+# The same hold repair in scan shift, with the reset's hold check of the
+# shift constraints (see the repair stage). Setup is not read here, since
+# the shift constraints come on top of the flow's.
 unset_path_exceptions -hold -from [get_ports rst_n]
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-hold_eco_slack "in shift, before"
-hold_eco_repair "in shift, after swaps"
-puts "hold eco: [llength [lsort -unique $swapped]] cells swapped to RVT: [lsort -unique $swapped]"
+post_eco_slack "in shift, before" 0
+post_eco_repair hold "in shift, after hold swaps" 0
+set swapped [lsort -unique $swapped]
+set slvt 0
+foreach name $swapped {
+  if {[string match *_SL [[[$block findInst $name] getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts "hold eco: [llength $swapped] cells swapped, $slvt of them now SLVT: $swapped"
 
 write_db $out_dir/6_4_hold_eco.odb.tmp
 set report [open $report_dir/6_4_hold_eco.rpt w]
-puts $report "hold_eco_swapped_cells [llength [lsort -unique $swapped]]"
+puts $report "post_eco_swapped_cells [llength $swapped]"
 close $report
 file rename -force $out_dir/6_4_hold_eco.odb.tmp $out_dir/6_4_hold_eco.odb

@@ -32,7 +32,7 @@ foreach inst [$region getRegionInsts] {
 detailed_placement -max_displacement {100 60}
 
 # Scan chains
-# Two chains in each strip, on the four scan ports after the tiles' own.
+# Four chains on the scan ports after the tiles' own
 set scan_chain_file $out_dir/scan_chains.txt
 source $::env(TOP_SCAN_STITCH_TCL)
 

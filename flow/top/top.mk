@@ -25,18 +25,17 @@ export TOP_SYNTH_PERIOD := 889
 
 # Scan
 # The synchronizer's three flops are the only plain flops. The top's own four
-# chains take the scan ports after the tiles' two each.
+# chains take the scan ports after the tiles' two each. Each chain starts in
+# the north strip beside the ports and ends in the south strip, two on each
+# side of the ports, in stripes about as wide as the north strip is tall.
 export SCAN_KEEP_PATTERN := *u_reset_sync.sync_q*
 export TOP_SCAN_SWAP_TCL ?= flow/common/scan_swap.tcl
-export TOP_SCAN_STITCH_TCL ?= flow/common/scan_stitch.tcl
-# Two chains in each strip, so the strips are the bands, in stripes about as
-# wide as the north strip is tall.
+export TOP_SCAN_STITCH_TCL ?= flow/top/scan_stitch.tcl
 export TOP_SCAN_CHAINS := 4
-export TOP_SCAN_BANDS := 2
 export TOP_SCAN_PORT_OFFSET := $(shell expr 2 \* $(NUM_TILES))
 export TOP_SCAN_STRIPE_UM := 10
-TOP_SCAN_ENV := SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_BANDS=$(TOP_SCAN_BANDS) \
-  SCAN_PORT_OFFSET=$(TOP_SCAN_PORT_OFFSET) SCAN_STRIPE_UM=$(TOP_SCAN_STRIPE_UM)
+TOP_SCAN_ENV := SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_PORT_OFFSET=$(TOP_SCAN_PORT_OFFSET) \
+  SCAN_STRIPE_UM=$(TOP_SCAN_STRIPE_UM)
 
 # Placement
 export TOP_PLACE_DENSITY := 0.5
@@ -98,18 +97,21 @@ export TOP_ECO_HOLD_MARGIN_PS := 10
 # The strips' registers are matched on the routed wires to the tile pins'
 # mean plus the middle of the view's insertion plus this offset. Run top-6
 # read the tiles' flops 10.5 ps later than that in the flat cluster
-# (411.9 ps against 401.4 ps at SS, midway between early and late), but an
-# offset of 10 ps (runs top-7 and top-8) left a hold miss at FF on
-# scan_in[33] after the final route, so it stays at 0 (see the runs' record).
-export TOP_ECO_TILE_OFFSET_PS := 0
+# (411.9 ps against 401.4 ps at SS, midway between early and late), so the
+# top's own reference for the port budgets lay 10 ps before the flat one.
+export TOP_ECO_TILE_OFFSET_PS := 10
 # Setup margin of a repair after hold repair on the routed wires (0: none).
-# With 15 ps (run top-8) flat setup passed, but hold then missed at FF.
-export TOP_ECO_SETUP_MARGIN_PS := 0
-# Margins of the last hold repair, which swaps cells to RVT on the routed
-# wires: the hold slack it aims for, and the setup slack that a swapped cell
-# must keep
-export TOP_POST_HOLD_MARGIN_PS := 0
-export TOP_POST_SETUP_MARGIN_PS := 15
+# It covers the hold buffers that land on input ports' setup paths.
+export TOP_ECO_SETUP_MARGIN_PS := 15
+# Threshold voltage swaps on the extracted wires: the setup slack they aim
+# for and the hold slack that a faster cell must keep, then the hold slack
+# they aim for and the setup slack that a slower cell must keep. The stage
+# changes no wire, so its timing is the final one, and the margins only
+# cover sign-off's own extraction (0.4 ps apart from the flow's in top-6).
+export TOP_POST_SETUP_TARGET_PS := 5
+export TOP_POST_HOLD_KEEP_PS := 3
+export TOP_POST_HOLD_MARGIN_PS := 3
+export TOP_POST_SETUP_MARGIN_PS := 5
 
 # The tile's layout for the top's GDS
 export TILE_GDS ?= build/stc_tile/6_final.gds
@@ -122,7 +124,7 @@ TOP_FLOORPLAN_ENV := $(TOP_OPENROAD_ENV) TRACKS_TCL SITE TAP_CELL PORT_BUFFER_CE
   CLUSTER_ASPECT CLUSTER_COLUMN_CHANNEL_UM CLUSTER_ROW_CHANNEL_UM CLUSTER_SIDE_MARGIN_UM
 TOP_PDN_ENV := $(TOP_OPENROAD_ENV) PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9
 TOP_PLACE_ENV := $(TOP_OPENROAD_ENV) PORT_BUFFER_CELL TOP_PLACE_DENSITY SCAN_MAX_CHAIN TOP_SCAN_CHAINS \
-  TOP_SCAN_BANDS TOP_SCAN_PORT_OFFSET TOP_SCAN_STRIPE_UM
+  TOP_SCAN_PORT_OFFSET TOP_SCAN_STRIPE_UM
 TOP_ROUTE_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
   TOP_GRT_ADJUSTMENT TOP_FILL_CELLS TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT \
   TOP_CTS_MATCH_CORNER TOP_CTS_DELAY_STEP_PS TOP_CTS_DELAY_CELL
@@ -130,7 +132,7 @@ TOP_DETAIL_ROUTE_ENV := TECH_LEF CELL_LEFS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS
 TOP_ECO_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
   TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN_PS TOP_ECO_TILE_OFFSET_PS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_CTS_DELAY_CELL TOP_CTS_DELAY_STEP_PS TOP_LONG_WIRE_BUFFER TOP_LONG_WIRE_UM TOP_TRIM_CELLS TOP_FLOW_SDC TOP_SHIFT_SDC
 TOP_HOLD_ECO_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_POST_HOLD_MARGIN_PS \
-  TOP_POST_SETUP_MARGIN_PS TOP_FLOW_SDC TOP_SHIFT_SDC
+  TOP_POST_SETUP_MARGIN_PS TOP_POST_SETUP_TARGET_PS TOP_POST_HOLD_KEEP_PS TOP_FLOW_SDC TOP_SHIFT_SDC
 TOP_FINAL_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF RCX_RULES
 TOP_GDS_ENV := KLAYOUT_TECH TECH_LEF CELL_LEFS CELL_GDS TILE_LEF TILE_GDS
 TOP_CTS_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_CTS_TRUNK_CELL TOP_CTS_SPINE_CELL \
@@ -188,7 +190,8 @@ $(TOP_DIR)/6_2_detail_route.spef.stamp: $(TOP_DIR)/6_2_detail_route.odb FORCE
 
 $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_detail_route.spef FORCE
 	@$(STAMP) $@ --files $(TOP_DIR)/6_2_detail_route.odb $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/eco.tcl \
-	  flow/top/clock_arrival.tcl flow/top/clock_match.tcl flow/common/corners.tcl flow/common/design_setup.tcl $(TOP_SDC_FILES) \
+	  flow/top/clock_arrival.tcl flow/top/clock_match.tcl flow/top/endpoint_slack.tcl flow/common/corners.tcl \
+	  flow/common/design_setup.tcl $(TOP_SDC_FILES) \
 	  $(TOP_SHIFT_SDC) --env $(TOP_ECO_ENV)
 
 $(TOP_DIR)/6_3_eco.spef.stamp: $(TOP_DIR)/6_3_eco.odb FORCE
@@ -196,11 +199,12 @@ $(TOP_DIR)/6_3_eco.spef.stamp: $(TOP_DIR)/6_3_eco.odb FORCE
 
 $(TOP_DIR)/6_4_hold_eco.stamp: $(TOP_DIR)/6_3_eco.spef FORCE
 	@$(STAMP) $@ --files $(TOP_DIR)/6_3_eco.odb $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/hold_eco.tcl flow/common/corners.tcl \
-	  flow/common/design_setup.tcl $(TOP_SDC_FILES) $(TOP_SHIFT_SDC) --env $(TOP_HOLD_ECO_ENV)
+	  flow/top/endpoint_slack.tcl flow/common/design_setup.tcl $(TOP_SDC_FILES) $(TOP_SHIFT_SDC) --env $(TOP_HOLD_ECO_ENV)
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_hold_eco.odb FORCE
 	@$(STAMP) $@ --files $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/final.tcl flow/top/clock_arrival.tcl \
-	  flow/top/stage_report.tcl flow/common/corners.tcl flow/common/design_setup.tcl $(TOP_SDC_FILES) --env $(TOP_FINAL_ENV)
+	  flow/top/stage_report.tcl flow/top/endpoint_slack.tcl flow/common/corners.tcl flow/common/design_setup.tcl \
+	  $(TOP_SDC_FILES) --env $(TOP_FINAL_ENV)
 
 $(TOP_DIR)/6_final.gds.stamp: $(TOP_DIR)/6_final.odb FORCE
 	@$(STAMP) $@ --files $(TOP_DIR)/6_final.def $(TILE_LEF) $(TILE_GDS) --env $(TOP_GDS_ENV)
