@@ -106,11 +106,12 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
 .PHONY: own-checks own-checks-bad own-floorplan check-flat-timing check-clock-tree check-slvt check-links \
-  check-pins check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-links-bad check-pins-bad
+  check-pins check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-links-bad check-pins-bad \
+  check-flat-classes check-flat-classes-bad flat-class-table
 
 own-checks: own-floorplan check-flat-timing check-clock-tree check-slvt check-links check-pins
 
-own-checks-bad: check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-links-bad check-pins-bad
+own-checks-bad: check-flat-timing-bad check-flat-classes-bad check-clock-tree-bad check-slvt-bad check-links-bad check-pins-bad
 
 # Check run: label, log, command. The check's own lines are shown, and a
 # check that stops before its verdict (crash, time-out, missing input) fails.
@@ -211,6 +212,39 @@ check-flat-timing-bad: $(FLAT_LIBS_FF) $(TILE_CHECK_SPEF_FF) $(TOP_CHECK_SPEF_FF
 	$(call own_check_bad,flat timing func FF,$(OWN_LOGS)/flat_timing_bad.log,\
 	  $(call flat_env,FF,$(TOP_CHECK_SPEF_FF),tests/cases/flat_timing_uncertain.sdc,$(FLAT_CLOCKS)) \
 	  FLAT_MODE=func FLAT_REPORT=$(OWN_DIR)/flat_timing_bad.rpt $(STA_RUN) flow/checks/flat_timing.tcl,hold WNS -)
+
+# Flat timing by path class, one mode and corner per session
+FLAT_CLASS_LIST ?= flow/checks/path_classes.txt
+
+check-flat-classes: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-classes-$(mode)-$(corner)))
+
+define flat_classes_rule
+.PHONY: check-flat-classes-$(1)-$(2)
+check-flat-classes-$(1)-$(2): $$(FLAT_LIBS_$(2)) $$(TILE_CHECK_SPEF_$(2)) $$(TOP_CHECK_SPEF_$(2))
+	$$(call own_check,flat classes $(1) $(2),$$(OWN_LOGS)/flat_classes_$(1)_$(2).log,\
+	  $$(call flat_env,$(2),$$(TOP_CHECK_SPEF_$(2)),constraints/cesme_stc_$(1).sdc,$$(FLAT_CLOCKS)) \
+	  FLAT_MODE=$(1) FLAT_CLASSES="$$(FLAT_CLASS_LIST)" FLAT_REPORT=$$(OWN_DIR)/flat_classes_$(1)_$(2).rpt \
+	  $$(STA_RUN) flow/checks/flat_classes.tcl)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_classes_rule,$(mode),$(corner)))))
+
+# The class check must fail on constraints with 1 ns of uncertainty, in every
+# class, and on a class for a seventeenth tile, which matches nothing
+check-flat-classes-bad: $(FLAT_LIBS_FF) $(TILE_CHECK_SPEF_FF) $(TOP_CHECK_SPEF_FF)
+	$(call own_check_bad,flat classes func FF,$(OWN_LOGS)/flat_classes_bad.log,\
+	  $(call flat_env,FF,$(TOP_CHECK_SPEF_FF),tests/cases/flat_timing_uncertain.sdc,$(FLAT_CLOCKS)) \
+	  FLAT_MODE=func FLAT_CLASSES="$(FLAT_CLASS_LIST) tests/cases/path_classes_unmatched.txt" \
+	  FLAT_REPORT=$(OWN_DIR)/flat_classes_bad.rpt $(STA_RUN) flow/checks/flat_classes.tcl,class seventeenth tile matches no setup)
+	@grep -E '^FAIL: class neighbour links: worst hold -' $(OWN_LOGS)/flat_classes_bad.log \
+	  || { echo "FAIL: flat classes passed the neighbour links' hold with 1 ns of uncertainty"; exit 1; }
+
+# Class table of the four sessions for runs/. FLAT_CLASS_RUN names the run
+# that made the databases, for the table's run line.
+FLAT_CLASS_RUN ?=
+FLAT_CLASS_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat_classes_$(mode)_$(corner).rpt))
+
+flat-class-table:
+	$(PYTHON) flow/checks/flat_class_table.py --run '$(FLAT_CLASS_RUN)' --out runs/flat_classes.rst $(FLAT_CLASS_REPORTS)
 
 # Clock insertion and skew, in functional mode with propagated clocks
 CLOCK_ENV = CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
