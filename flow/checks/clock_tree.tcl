@@ -51,6 +51,12 @@ set lowest 1e30
 set highest -1e30
 set inside {}
 set unclocked 0
+set flops 0
+set least 1e30
+set late_sum 0.0
+set middle_sum 0.0
+set top_flops 0
+set top_middle_sum 0.0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set arrival [late $pin]
@@ -63,6 +69,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set insertion $arrival
     set insertion_pin $name
   }
+  if {$arrival < $least} {
+    set least $arrival
+    set least_pin $name
+  }
+  incr flops
+  set late_sum [expr {$late_sum + $arrival}]
+  set middle_sum [expr {$middle_sum + $latency}]
   if {$latency < $lowest} {
     set lowest $latency
     set lowest_pin $name
@@ -78,6 +91,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![dict exists $inside $index] || $own > [dict get $inside $index]} {
       dict set inside $index $own
     }
+  } else {
+    incr top_flops
+    set top_middle_sum [expr {$top_middle_sum + $latency}]
   }
 }
 set skew [expr {$highest - $lowest}]
@@ -101,6 +117,17 @@ set in_tiles [tcl::mathfunc::max {*}[dict values $inside]]
 
 # Limits and budgets
 puts [format "insertion delay: %.1f ps at %s (limit %s)" $insertion $insertion_pin $::env(CLOCK_MAX_INSERTION_PS)]
+
+# Spread of the insertion, for the line store and the next stage. Sign-off
+# counts the port budgets from the midway mean over the top's own flops.
+if {$flops && $top_flops} {
+  puts [format "insertion over %d flops, late: least %.1f ps at %s, mean %.1f ps, most %.1f ps" \
+    $flops $least $least_pin [expr {$late_sum / $flops}] $insertion]
+  puts [format "insertion over %d flops, midway between early and late: least %.1f ps, mean %.1f ps, most %.1f ps" \
+    $flops $lowest [expr {$middle_sum / $flops}] $highest]
+  puts [format "top level's own %d flops, midway between early and late: mean %.1f ps" \
+    $top_flops [expr {$top_middle_sum / $top_flops}]]
+}
 puts [format "skew: %.1f ps, from %.1f at %s to %.1f at %s (limit %s)" $skew $lowest $lowest_pin $highest $highest_pin $::env(CLOCK_MAX_SKEW_PS)]
 puts [format "adjacent tiles: %.1f ps between strips %s (limit %s)" $adjacent $adjacent_pair $::env(CLOCK_MAX_ADJACENT_PS)]
 # The two budgets split the insertion limit between the levels. They are
