@@ -17,6 +17,7 @@ include flow/tile/tile.mk
 all: tile-gds tile-views top-gds
 
 include flow/checks/checks.mk
+include flow/handoff/handoff.mk
 
 # Scan shift and four-state reset checks
 # The netlists are make variables, so the same targets run on the routed
@@ -92,17 +93,20 @@ check-reset-x-bad:
 
 # Full build and sign-off of every level, outside CI
 # Every step runs even when an earlier one fails, so one run lists every miss.
-SIGNOFF_STEPS := signoff-tile signoff-top own-checks own-checks-bad check-floorplan check-scan check-scan-bad \
-  check-reset-x check-reset-x-bad
+SIGNOFF_STEPS := signoff-tile signoff-top own-checks own-checks-bad check-flat-classes check-floorplan check-scan \
+  check-scan-bad check-reset-x check-reset-x-bad
 FINAL_NETLISTS := SCAN_TILE_NETLIST=build/stc_tile/6_final.v SCAN_TOP_NETLIST=build/cesme_stc/6_final.v
 
 .PHONY: signoff signoff-tile signoff-top
 
+# SIGNOFF_FLAGS = --release applies the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile-gds tile-views
-	$(SIGNOFF) run signoff/stc_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/stc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds
-	$(SIGNOFF) run signoff/cesme_stc.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cesme_stc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=""; \

@@ -100,3 +100,32 @@ sources.VSS = [
   ["M9", 441.728, 26.68], ["M9", 441.728, 91.48], ["M9", 484.928, 26.68], ["M9", 484.928, 91.48],
   ["M9", 528.128, 26.68], ["M9", 528.128, 91.48], ["M9", 571.328, 26.68], ["M9", 571.328, 91.48],
 ]
+
+# Committed hand-off views, as make handoff-commit copies them from the build
+[[rebuilt]]
+committed = "views/cesme_stc.lef"
+built = "build/handoff/cesme_stc.lef"
+
+[[rebuilt]]
+committed = "views/cesme_stc_ss.lib"
+built = "build/handoff/cesme_stc_ss.lib"
+
+[[rebuilt]]
+committed = "views/cesme_stc_ff.lib"
+built = "build/handoff/cesme_stc_ff.lib"
+
+[[rebuilt]]
+committed = "views/cesme_stc_func.sdc"
+built = "build/handoff/cesme_stc_func.sdc"
+
+[[rebuilt]]
+committed = "views/cesme_stc_shift.sdc"
+built = "build/handoff/cesme_stc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/cesme_stc.v"
+built = "build/handoff/cesme_stc.v"
+
+[[rebuilt]]
+committed = "views/cesme_stc_lvs.v"
+built = "build/handoff/cesme_stc_lvs.v"

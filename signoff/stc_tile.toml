@@ -106,3 +106,40 @@ against = "mean"
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode only bypasses the top's reset synchronizer; the tile keeps the pin so that every tile and the top carry the same test port set, and the pin plan reserves it"
+
+# Committed hand-off views, as make handoff-commit copies them from the build
+[[rebuilt]]
+committed = "views/stc_tile.lef"
+built = "build/handoff/stc_tile.lef"
+
+[[rebuilt]]
+committed = "views/stc_tile_ss.lib"
+built = "build/handoff/stc_tile_ss.lib"
+
+[[rebuilt]]
+committed = "views/stc_tile_tt.lib"
+built = "build/handoff/stc_tile_tt.lib"
+
+[[rebuilt]]
+committed = "views/stc_tile_ff.lib"
+built = "build/handoff/stc_tile_ff.lib"
+
+[[rebuilt]]
+committed = "views/stc_tile_func.sdc"
+built = "build/handoff/stc_tile_func.sdc"
+
+[[rebuilt]]
+committed = "views/stc_tile_shift.sdc"
+built = "build/handoff/stc_tile_shift.sdc"
+
+[[rebuilt]]
+committed = "views/stc_tile.v"
+built = "build/handoff/stc_tile.v"
+
+[[rebuilt]]
+committed = "views/stc_tile_lvs.v"
+built = "build/handoff/stc_tile_lvs.v"
+
+[[rebuilt]]
+committed = "doc/pin_plan.csv"
+built = "build/handoff/stc_tile_pin_plan.csv"

@@ -1,0 +1,275 @@
+# Hand-off views of both levels for chip integration, from their final
+# databases
+# The databases are handed off as they stand, so make handoff never starts a
+# stage of the flow. HANDOFF_TILE_TARGET = tile-gds tile-views and
+# HANDOFF_TOP_TARGET = top-gds bring them up to date first.
+
+HANDOFF_DIR := build/handoff
+HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_THREADS ?= 2
+HANDOFF_TILE_TARGET ?=
+HANDOFF_TOP_TARGET ?=
+HANDOFF_HEADER = $(PYTHON) flow/handoff/header.py
+
+# Inputs
+HANDOFF_TILE_DB ?= $(TILE_DIR)/6_final.odb
+HANDOFF_TILE_GDS ?= $(TILE_DIR)/6_final.gds
+HANDOFF_TILE_SPEF ?= $(TILE_DIR)/6_final.spef
+HANDOFF_TOP_DB ?= $(TOP_DIR)/6_final.odb
+HANDOFF_TOP_GDS ?= $(TOP_DIR)/6_final.gds
+HANDOFF_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+HANDOFF_PIN_TABLE ?= $(TILE_DIR)/pin_plan.csv
+HANDOFF_FLOORPLAN_REPORT ?= $(TILE_DIR)/2_floorplan.rpt
+TOP_VIEW_SDC ?= constraints/cesme_stc_views.sdc
+
+# Flat cluster timing reports, copied in as they are
+HANDOFF_FLAT_REPORTS ?= $(OWN_DIR)/flat_classes_func_SS.rpt $(OWN_DIR)/flat_classes_func_FF.rpt \
+  $(OWN_DIR)/flat_timing_func_SS.rpt $(OWN_DIR)/flat_timing_func_FF.rpt
+
+# Constraint files that each level's mode files source
+HANDOFF_TILE_SDC_FILES := $(TILE_SDC_COMMON) constraints/stc_tile_drivers.sdc
+HANDOFF_TOP_SDC_FILES := constraints/cesme_stc_common.sdc /opt/signoff/sdc.tcl
+
+HANDOFF_SESSION_FILES := flow/common/liberty.tcl flow/common/corners.tcl flow/common/design_setup.tcl \
+  flow/handoff/header.py
+HANDOFF_SESSION_ENV := LIBS_SS LIBS_FF DONT_USE_CELLS PLATFORM_RC_TCL CLOCK_WIRE_LAYER
+
+# OpenROAD session: script, log, settings for the run
+define handoff_openroad
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "openroad $(1) ($(notdir $(basename $(2))))"
+	@$(3) $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -20 $(2); echo "FAILED: $(1), see $(2)"; exit 1; }
+endef
+
+# Files of each level
+# handoff_file: output, text of its first comment line, file it comes from
+handoff_file = $(HANDOFF_HEADER) $(3) $(1) "$(2)" && rm -f $(1).tmp
+made_by = Written by $(1) (make handoff) from $(2)
+
+HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_DIR)/$(TILE),.gds .lef .v _lvs.v _func.sdc _shift.sdc _ss.spef _ff.spef \
+  _ss.lib _tt.lib _ff.lib _pin_plan.csv)
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_DIR)/cesme_stc,.gds .lef .v _lvs.v _func.sdc _shift.sdc _ss.spef _ff.spef \
+  _ss.lib _ff.lib)
+HANDOFF_FLAT_FILES := $(addprefix $(HANDOFF_DIR)/flat/,$(notdir $(HANDOFF_FLAT_REPORTS)))
+
+.PHONY: handoff handoff-tile handoff-top handoff-commit
+
+handoff: handoff-tile handoff-top $(HANDOFF_DIR)/MANIFEST.csv
+handoff-tile: $(HANDOFF_TILE_FILES)
+handoff-top: $(HANDOFF_TOP_FILES)
+
+# Sign-off compares the committed views with these, after each level's
+# flow targets
+signoff-tile: handoff-tile
+signoff-top: handoff-top
+
+# Rules that both levels share: GDS, SPEF, netlists and mode constraints
+# $(1) level, $(2) database, $(3) GDS, $(4) SPEF, $(5) files that the mode
+# constraints source, $(6) and $(7) macro views at SS and FF, $(8) flow target
+define handoff_level
+$$(HANDOFF_STAMPS)/$(1).gds.stamp: FORCE | $(8)
+	@$$(STAMP) $$@ --files $(3)
+
+$$(HANDOFF_DIR)/$(1).gds: $$(HANDOFF_STAMPS)/$(1).gds.stamp
+	@cp $(3) $$@.tmp && mv $$@.tmp $$@
+
+# The kit has one set of extraction rules, so one extraction serves SS and FF
+$$(HANDOFF_STAMPS)/$(1).spef.stamp: FORCE | $(8)
+	@$$(STAMP) $$@ --files $(4)
+
+$$(HANDOFF_DIR)/$(1)_ss.spef $$(HANDOFF_DIR)/$(1)_ff.spef &: $$(HANDOFF_STAMPS)/$(1).spef.stamp
+	@cp $(4) $$(HANDOFF_DIR)/$(1)_ss.spef.tmp && mv $$(HANDOFF_DIR)/$(1)_ss.spef.tmp $$(HANDOFF_DIR)/$(1)_ss.spef
+	@cp $(4) $$(HANDOFF_DIR)/$(1)_ff.spef.tmp && mv $$(HANDOFF_DIR)/$(1)_ff.spef.tmp $$(HANDOFF_DIR)/$(1)_ff.spef
+
+$$(HANDOFF_STAMPS)/$(1)_netlists.stamp: FORCE | $(8)
+	@$$(STAMP) $$@ --files $(2) flow/handoff/netlist.tcl flow/handoff/header.py
+
+$$(HANDOFF_DIR)/$(1).v $$(HANDOFF_DIR)/$(1)_lvs.v &: $$(HANDOFF_STAMPS)/$(1)_netlists.stamp
+	$$(call handoff_openroad,flow/handoff/netlist.tcl,$$(HANDOFF_LOGS)/$(1)_netlists.log,\
+	  HANDOFF_DB=$(2) HANDOFF_NETLIST=$$(HANDOFF_DIR)/$(1).v HANDOFF_LVS_NETLIST=$$(HANDOFF_DIR)/$(1)_lvs.v)
+	@$$(call handoff_file,$$(HANDOFF_DIR)/$(1).v,$(1) logical netlist without physical cells or supply pins. \
+	  $$(call made_by,flow/handoff/netlist.tcl,$(2)),$$(HANDOFF_DIR)/$(1).v.tmp)
+	@$$(call handoff_file,$$(HANDOFF_DIR)/$(1)_lvs.v,$(1) netlist for LVS with supply pins and physical cells. \
+	  $$(call made_by,flow/handoff/netlist.tcl,$(2)),$$(HANDOFF_DIR)/$(1)_lvs.v.tmp)
+
+# The mode files source the sign-off procedures for their port budgets, and
+# write_sdc resolves them on the final database.
+$$(HANDOFF_STAMPS)/$(1)_sdc.stamp: FORCE | $(8)
+	@$$(STAMP) $$@ --files $(2) $(4) $(6) $(7) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(5) \
+	  flow/handoff/sdc.tcl $$(HANDOFF_SESSION_FILES) --env $$(HANDOFF_SESSION_ENV)
+
+$$(HANDOFF_DIR)/$(1)_func.sdc $$(HANDOFF_DIR)/$(1)_shift.sdc &: $$(HANDOFF_STAMPS)/$(1)_sdc.stamp
+	$$(call handoff_sdc,$(1),$(2),$(4),$(6),$(7),func)
+	$$(call handoff_sdc,$(1),$(2),$(4),$(6),$(7),shift)
+endef
+
+define handoff_sdc
+	$(call handoff_openroad,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(6)_sdc.log,\
+	  HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) HANDOFF_MACRO_LIBS_SS="$(4)" HANDOFF_MACRO_LIBS_FF="$(5)" \
+	  HANDOFF_MODE_SDC=constraints/$(1)_$(6).sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)_$(6).sdc)
+	@$(call handoff_file,$(HANDOFF_DIR)/$(1)_$(6).sdc,$(1) constraints of $(6) mode in ps and fF. \
+	  $(call made_by,flow/handoff/sdc.tcl,constraints/$(1)_$(6).sdc on $(2)),$(HANDOFF_DIR)/$(1)_$(6).sdc.tmp)
+
+endef
+
+$(eval $(call handoff_level,$(TILE),$(HANDOFF_TILE_DB),$(HANDOFF_TILE_GDS),$(HANDOFF_TILE_SPEF),\
+  $(HANDOFF_TILE_SDC_FILES),,,$(HANDOFF_TILE_TARGET)))
+$(eval $(call handoff_level,cesme_stc,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_GDS),$(HANDOFF_TOP_SPEF),\
+  $(HANDOFF_TOP_SDC_FILES),$(TILE_LIB_SS),$(TILE_LIB_FF),$(HANDOFF_TOP_TARGET)))
+
+# Tile abstract and timing views, as the top uses them
+$(HANDOFF_STAMPS)/$(TILE)_views.stamp: FORCE | $(HANDOFF_TILE_TARGET)
+	@$(STAMP) $@ --files $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) flow/handoff/header.py
+
+$(HANDOFF_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)_ss.lib $(HANDOFF_DIR)/$(TILE)_tt.lib $(HANDOFF_DIR)/$(TILE)_ff.lib &: \
+    $(HANDOFF_STAMPS)/$(TILE)_views.stamp
+	@$(call handoff_file,$(HANDOFF_DIR)/$(TILE).lef,$(TILE) abstract. $(call copied_from,abstract.tcl,$(TILE_LEF)),$(TILE_LEF))
+	@$(call handoff_file,$(HANDOFF_DIR)/$(TILE)_ss.lib,$(TILE) timing view at SS. \
+	  $(call copied_from,timing_model.tcl,$(TILE_LIB_SS)),$(TILE_LIB_SS))
+	@$(call handoff_file,$(HANDOFF_DIR)/$(TILE)_tt.lib,$(TILE) timing view at TT. \
+	  $(call copied_from,timing_model.tcl,$(TILE_LIB_TT)),$(TILE_LIB_TT))
+	@$(call handoff_file,$(HANDOFF_DIR)/$(TILE)_ff.lib,$(TILE) timing view at FF. \
+	  $(call copied_from,timing_model.tcl,$(TILE_LIB_FF)),$(TILE_LIB_FF))
+
+copied_from = Written by flow/tile/$(1) (make tile-views) and copied by make handoff from $(2)
+
+# Tile pin plan, from the floorplan's pin table and checked against the
+# final abstract
+$(HANDOFF_STAMPS)/$(TILE)_pin_plan.stamp: FORCE | $(HANDOFF_TILE_TARGET)
+	@$(STAMP) $@ --files $(HANDOFF_PIN_TABLE) $(HANDOFF_FLOORPLAN_REPORT) $(TILE_LEF) flow/handoff/pin_plan_table.py
+
+$(HANDOFF_DIR)/$(TILE)_pin_plan.csv: $(HANDOFF_STAMPS)/$(TILE)_pin_plan.stamp
+	@$(PYTHON) flow/handoff/pin_plan_table.py --table $(HANDOFF_PIN_TABLE) --report $(HANDOFF_FLOORPLAN_REPORT) \
+	  --lef $(TILE_LEF) --out $@
+
+# Top abstract
+$(HANDOFF_STAMPS)/cesme_stc_lef.stamp: FORCE | $(HANDOFF_TOP_TARGET)
+	@$(STAMP) $@ --files $(HANDOFF_TOP_DB) flow/handoff/abstract.tcl flow/handoff/header.py
+
+$(HANDOFF_DIR)/cesme_stc.lef: $(HANDOFF_STAMPS)/cesme_stc_lef.stamp
+	$(call handoff_openroad,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/cesme_stc_lef.log,\
+	  HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_LEF=$@)
+	@$(call handoff_file,$@,cesme_stc abstract. $(call made_by,flow/handoff/abstract.tcl,$(HANDOFF_TOP_DB)),$@.tmp)
+
+# Top timing views, one corner per session
+$(HANDOFF_STAMPS)/cesme_stc_lib.stamp: FORCE | $(HANDOFF_TOP_TARGET)
+	@$(STAMP) $@ --files $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_VIEW_SDC) \
+	  flow/handoff/timing_model.tcl $(HANDOFF_SESSION_FILES) --env $(HANDOFF_SESSION_ENV)
+
+define handoff_top_lib
+	$(call handoff_openroad,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/cesme_stc_$(2)_lib.log,\
+	  CORNER=$(1) HANDOFF_MACRO_LIBS=$(TILE_LIB_$(1)) HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
+	  HANDOFF_VIEW_SDC=$(TOP_VIEW_SDC) HANDOFF_LIB=$(HANDOFF_DIR)/cesme_stc_$(2).lib)
+	@$(call handoff_file,$(HANDOFF_DIR)/cesme_stc_$(2).lib,cesme_stc timing view at $(1). \
+	  $(call made_by,flow/handoff/timing_model.tcl,$(HANDOFF_TOP_DB) with $(TOP_VIEW_SDC)),$(HANDOFF_DIR)/cesme_stc_$(2).lib.tmp)
+
+endef
+
+$(HANDOFF_DIR)/cesme_stc_ss.lib $(HANDOFF_DIR)/cesme_stc_ff.lib &: $(HANDOFF_STAMPS)/cesme_stc_lib.stamp
+	$(call handoff_top_lib,SS,ss)
+	$(call handoff_top_lib,FF,ff)
+
+# Flat cluster reports
+# Every named report must be there: a missing one stops the hand-off.
+$(HANDOFF_STAMPS)/flat_reports.stamp: FORCE
+	@test -n "$(HANDOFF_FLAT_REPORTS)" || { echo "handoff: HANDOFF_FLAT_REPORTS names no report"; exit 1; }
+	@$(STAMP) $@ --files $(HANDOFF_FLAT_REPORTS)
+
+$(HANDOFF_FLAT_FILES) &: $(HANDOFF_STAMPS)/flat_reports.stamp
+	@rm -rf $(HANDOFF_DIR)/flat && mkdir -p $(HANDOFF_DIR)/flat
+	@cp $(HANDOFF_FLAT_REPORTS) $(HANDOFF_DIR)/flat/
+
+# Manifest of every hand-off file
+$(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_STAMPS)/flat_reports.stamp \
+    $(HANDOFF_FLAT_FILES) FORCE
+	@$(PYTHON) flow/handoff/manifest.py --root $(HANDOFF_DIR) --out $@ \
+	  $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_FLAT_FILES)
+
+# Committed views
+# The reviewable views are committed as the build writes them, and sign-off's
+# rebuilt check compares the two. GDS and SPEF stay in the build.
+HANDOFF_VIEWS := $(TILE).lef $(TILE)_ss.lib $(TILE)_tt.lib $(TILE)_ff.lib $(TILE)_func.sdc $(TILE)_shift.sdc \
+  $(TILE).v $(TILE)_lvs.v cesme_stc.lef cesme_stc_ss.lib cesme_stc_ff.lib cesme_stc_func.sdc cesme_stc_shift.sdc \
+  cesme_stc.v cesme_stc_lvs.v
+
+handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(TILE)_pin_plan.csv
+	@mkdir -p views
+	@for file in $(HANDOFF_VIEWS); do \
+	  cmp -s $(HANDOFF_DIR)/$$file views/$$file || { cp $(HANDOFF_DIR)/$$file views/$$file; echo "views/$$file written"; }; \
+	done
+	@cmp -s $(HANDOFF_DIR)/$(TILE)_pin_plan.csv doc/pin_plan.csv \
+	  || { cp $(HANDOFF_DIR)/$(TILE)_pin_plan.csv doc/pin_plan.csv; echo "doc/pin_plan.csv written"; }
+	@echo "handoff-commit: views/ and doc/pin_plan.csv match $(HANDOFF_DIR)"
+
+# Top view against the flat cluster
+# The flat cluster, every tile bound to its hand-off netlist and parasitics,
+# gets a view of its own from the same constraints at the same corner, and
+# every port arc of the top's view must lie within the tolerance of it. The
+# tolerance is half the 10 ps hold uncertainty, so that an error of the view
+# can't use up the integrator's hold margin.
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/checks
+HANDOFF_LIBERTY_TOLERANCE_PS ?= 5
+HANDOFF_STA = $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_FLAT_INPUTS = $(HANDOFF_DIR)/$(TILE).v $(HANDOFF_DIR)/cesme_stc.v
+HANDOFF_COMPARE = $(PYTHON) flow/handoff/liberty_compare.py --tolerance-ps $(HANDOFF_LIBERTY_TOLERANCE_PS)
+
+.PHONY: check-handoff-liberty check-handoff-liberty-bad check-handoff-pin-plan-bad
+
+check-handoff-liberty: check-handoff-liberty-SS check-handoff-liberty-FF
+
+define handoff_flat_rule
+$$(HANDOFF_STAMPS)/cesme_stc_flat_$(2).stamp: $$(HANDOFF_FLAT_INPUTS) $$(HANDOFF_DIR)/$$(TILE)_$(2).spef \
+    $$(HANDOFF_DIR)/cesme_stc_$(2).spef FORCE
+	@$$(STAMP) $$@ --files $$(HANDOFF_FLAT_INPUTS) $$(HANDOFF_DIR)/$$(TILE)_$(2).spef $$(HANDOFF_DIR)/cesme_stc_$(2).spef \
+	  $$(TOP_VIEW_SDC) flow/handoff/flat_model.tcl flow/checks/flat_load.tcl --env LIBS_$(1) NUM_TILES
+
+$$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).lib: $$(HANDOFF_STAMPS)/cesme_stc_flat_$(2).stamp
+	@mkdir -p $$(HANDOFF_CHECK_DIR)
+	@echo "sta flow/handoff/flat_model.tcl ($(1))"
+	@env FLAT_LIBS="$$(LIBS_$(1))" TILE_CHECK_NETLIST=$$(HANDOFF_DIR)/$$(TILE).v TOP_CHECK_NETLIST=$$(HANDOFF_DIR)/cesme_stc.v \
+	  TILE_CHECK_SPEF=$$(HANDOFF_DIR)/$$(TILE)_$(2).spef TOP_CHECK_SPEF=$$(HANDOFF_DIR)/cesme_stc_$(2).spef TOP=cesme_stc \
+	  FLAT_CORNER=$(1) FLAT_SDC=$$(TOP_VIEW_SDC) FLAT_CLOCKS=propagated FLAT_VIEW=$$@ \
+	  $$(HANDOFF_STA) flow/handoff/flat_model.tcl > $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).log 2>&1 \
+	  || { tail -5 $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).log; \
+	       echo "FAILED: flat view at $(1), see $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).log"; exit 1; }
+
+.PHONY: check-handoff-liberty-$(1)
+check-handoff-liberty-$(1): $$(HANDOFF_DIR)/cesme_stc_$(2).lib $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).lib
+	$$(call own_check,top view against flat $(1),$$(HANDOFF_CHECK_DIR)/liberty_$(2).log,\
+	  $$(HANDOFF_COMPARE) $$^ --label "top view against flat $(1)")
+endef
+$(eval $(call handoff_flat_rule,SS,ss))
+$(eval $(call handoff_flat_rule,FF,ff))
+
+# The view check must fail on a view with one clock-to-output arc 20 ps late
+HANDOFF_BAD_ARC := m_axis_tdata[0] from clk rising_edge cell_rise
+
+check-handoff-liberty-bad: $(HANDOFF_DIR)/cesme_stc_ss.lib $(HANDOFF_CHECK_DIR)/cesme_stc_flat_ss.lib
+	@$(PYTHON) tests/cases/shift_liberty_arc.py $< $(HANDOFF_CHECK_DIR)/bad_cesme_stc_ss.lib 'm_axis_tdata[0]' \
+	  rising_edge cell_rise 20
+	$(call own_check_bad,top view against flat SS,$(HANDOFF_CHECK_DIR)/liberty_bad.log,\
+	  $(HANDOFF_COMPARE) $(HANDOFF_CHECK_DIR)/bad_cesme_stc_ss.lib $(HANDOFF_CHECK_DIR)/cesme_stc_flat_ss.lib \
+	  --label "top view against flat SS",Over tolerance: $(HANDOFF_BAD_ARC))
+
+# The pin plan table must refuse an abstract with one pin moved by an M5 track
+check-handoff-pin-plan-bad:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(PYTHON) tests/cases/move_lef_pin.py $(TILE_LEF) $(HANDOFF_CHECK_DIR)/bad_$(TILE).lef 'pix_in[0]' 0.048
+	@if $(PYTHON) flow/handoff/pin_plan_table.py --table $(HANDOFF_PIN_TABLE) --report $(HANDOFF_FLOORPLAN_REPORT) \
+	    --lef $(HANDOFF_CHECK_DIR)/bad_$(TILE).lef --out $(HANDOFF_CHECK_DIR)/bad_pin_plan.csv \
+	    > $(HANDOFF_CHECK_DIR)/pin_plan_bad.log 2>&1; then \
+	  cat $(HANDOFF_CHECK_DIR)/pin_plan_bad.log; echo "FAIL: the pin plan table passed a moved pin"; exit 1; \
+	fi
+	@grep -F 'FAIL: pix_in[0] is at' $(HANDOFF_CHECK_DIR)/pin_plan_bad.log \
+	  || { cat $(HANDOFF_CHECK_DIR)/pin_plan_bad.log; echo "FAIL: the pin plan table failed, but not on the moved pin"; exit 1; }
+	@echo "pin plan table fails on the moved pin, as it must"
+
+# Hand-off tables
+# Outline, signal pins by group and lane, and supply straps of the routed top
+.PHONY: handoff-pin-table
+
+handoff-pin-table:
+	@$(OPENROAD_PYTHON) flow/handoff/pin_table.py $(TOP_CHECK_DB) \
+	  --lanes s_axis_tdata=60 m_axis_tdata=12 scan_in=2 scan_out=2
