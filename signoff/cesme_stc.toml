@@ -101,6 +101,37 @@ sources.VSS = [
   ["M9", 528.128, 26.68], ["M9", 528.128, 91.48], ["M9", 571.328, 26.68], ["M9", 571.328, 91.48],
 ]
 
+# Planted faults in the top level's behaviour
+[[fault]]
+name = "stall_freeze_fifth_edge"
+patch = "tests/cases/faults/stall_freeze_fifth_edge.patch"
+fails = "bench"
+
+[[fault]]
+name = "skid_entry_drops_tlast"
+patch = "tests/cases/faults/skid_entry_drops_tlast.patch"
+fails = "bench"
+
+[[fault]]
+name = "right_edge_strap_on_row_end"
+patch = "tests/cases/faults/right_edge_strap_on_row_end.patch"
+fails = "bench"
+
+[[fault]]
+name = "one_tile_stall_late"
+patch = "tests/cases/faults/one_tile_stall_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "ready_before_tiles_leave_reset"
+patch = "tests/cases/faults/ready_before_tiles_leave_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "packet_without_drain"
+patch = "tests/cases/faults/packet_without_drain.patch"
+fails = "bench"
+
 # Committed hand-off views, as make handoff-commit copies them from the build
 [[rebuilt]]
 committed = "views/cesme_stc.lef"

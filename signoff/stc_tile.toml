@@ -107,6 +107,17 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode only bypasses the top's reset synchronizer; the tile keeps the pin so that every tile and the top carry the same test port set, and the pin plan reserves it"
 
+# Planted faults in the tile's behaviour
+[[fault]]
+name = "left_halo_one_column_late"
+patch = "tests/cases/faults/left_halo_one_column_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "coefficients_kept_through_reset"
+patch = "tests/cases/faults/coefficients_kept_through_reset.patch"
+fails = "bench"
+
 # Committed hand-off views, as make handoff-commit copies them from the build
 [[rebuilt]]
 committed = "views/stc_tile.lef"
