@@ -107,10 +107,13 @@ export TOP_ECO_SETUP_MARGIN_PS := 15
 # for and the hold slack that a faster cell must keep, then the hold slack
 # they aim for and the setup slack that a slower cell must keep. The stage
 # changes no wire, so its timing is the final one, and the margins only
-# cover sign-off's own extraction (0.4 ps apart from the flow's in top-6).
+# cover sign-off's own view. That agreed within 1 ps on every path but the
+# port paths at FF, where sign-off, one corner a session, takes another
+# reference register than the flow with SS and FF loaded: rst_n into
+# reset_reg in shift read 4.3 ps here and 2.3 ps at sign-off (run top-10).
 export TOP_POST_SETUP_TARGET_PS := 5
 export TOP_POST_HOLD_KEEP_PS := 3
-export TOP_POST_HOLD_MARGIN_PS := 3
+export TOP_POST_HOLD_MARGIN_PS := 5
 export TOP_POST_SETUP_MARGIN_PS := 5
 
 # The tile's layout for the top's GDS
