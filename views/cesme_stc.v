@@ -48564,7 +48564,7 @@ module cesme_stc (clk,
     .SI(net10436));
  BUFx12f_ASAP7_75t_L rebuffer3795 (.A(\u_output_stage.u_output_gate.enable ),
     .Y(net3790));
- SDFHx3_ASAP7_75t_SL reset_reg (.CLK(clock_strip_leaf_net2833),
+ SDFHx3_ASAP7_75t_L reset_reg (.CLK(clock_strip_leaf_net2833),
     .D(_0007_),
     .QN(_0785_),
     .SE(net1272),
