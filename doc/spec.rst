@@ -591,6 +591,23 @@ two chains with ports on its north edge, and the top has four chains of its
 own. No chain is longer than 1,000 flops. ASAP7's scan flop has only an
 inverted output, so every chain inverts at each stage. In ``func`` the case
 analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1.
+The top's chains start in the north strip beside their ports and end in the
+south strip, so that no scan input crosses the die to its first flop.
+
+Known risks
+-----------
+
+Four parts of the design carry most of the timing risk, and each is a path
+class of its own in the flat cluster's timing by class:
+
+- the stall net, which must reach every tile in one cycle across the full
+  width (stall distribution);
+- hold on the neighbour links, since the tiles' clock latencies differ
+  (neighbour links and the two ring turns);
+- the 960-bit pixel bus, which feeds through the north row (north ports,
+  ingress and pixel feedthrough);
+- the multiplier stages, which need the faster threshold voltages
+  (multiplier stages, with their SLVT share).
 
 RTL freeze
 ----------

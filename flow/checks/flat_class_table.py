@@ -6,7 +6,7 @@ import sys
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 MODES = {"func": "Functional mode", "shift": "Scan shift mode"}
 
-# The requirements' known risks, by the class that carries each
+# The specification's known risks, by the class that carries each
 RISKS = {
     "stall distribution": "stall net across the full width",
     "ingress": "960-bit bus, into the north row",
@@ -174,7 +174,7 @@ def main():
         "that holds both its ends. A class's paths are the endpoints that it",
         "reaches, each with its worst path in the class, and the slack is the worst",
         "of them, in ps. A negative slack is in bold. The last column names the",
-        "requirements' known risk that a class carries.",
+        "specification's known risk (Known risks) that a class carries.",
         "",
         "The sessions read these files, each given with the first 16 digits of its",
         "SHA-256 digest:",
