@@ -246,6 +246,18 @@ FLAT_CLASS_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNE
 flat-class-table:
 	$(PYTHON) flow/checks/flat_class_table.py --run '$(FLAT_CLASS_RUN)' --out runs/flat_classes.rst $(FLAT_CLASS_REPORTS)
 
+# Endpoint slack of the flat cluster in the flow's constraints, setup at SS
+# and hold at FF, beside the top's stages (flow/top/endpoint_compare.py)
+.PHONY: flat-endpoints
+flat-endpoints: $(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat_endpoints_$(corner).txt)
+
+$(OWN_DIR)/flat_endpoints_%.txt: $(FLAT_LIBS_SS) $(FLAT_LIBS_FF) $(TILE_CHECK_SPEF) $(TOP_CHECK_SPEF) FORCE
+	@mkdir -p $(OWN_LOGS)
+	@$(call flat_env,$*,$(TOP_CHECK_SPEF),$(TOP_FLOW_SDC),$(FLAT_CLOCKS)) FLAT_MODE=flow FLAT_REPORT=$@ \
+	  $(STA_RUN) flow/checks/flat_endpoints.tcl > $(OWN_LOGS)/flat_endpoints_$*.log 2>&1 \
+	  || { tail -5 $(OWN_LOGS)/flat_endpoints_$*.log; echo "FAILED: flat endpoints $*"; exit 1; }
+	@grep -E '^flat endpoints' $(OWN_LOGS)/flat_endpoints_$*.log
+
 # Clock insertion and skew, in functional mode with propagated clocks
 CLOCK_ENV = CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
   CLOCK_MAX_ADJACENT_PS=$(CLOCK_MAX_ADJACENT_PS) CLOCK_TO_TILES_BUDGET_PS=$(CLOCK_TO_TILES_BUDGET_PS) \

@@ -73,6 +73,8 @@ def main():
     parser.add_argument("stages", nargs="+", help="LABEL=FILE, earliest first")
     parser.add_argument("--signoff", nargs=2, metavar=("SETUP_TSV", "HOLD_TSV"),
                         help="sign-off's sta.tsv of the setup corner and of the hold corner, as a last column")
+    parser.add_argument("--flat", nargs=2, metavar=("SETUP_FILE", "HOLD_FILE"),
+                        help="the flat cluster's endpoint slack at SS and at FF (make flat-endpoints), as a last column")
     parser.add_argument("--by", help="stage whose worst endpoints are listed (default: the last of the stages)")
     parser.add_argument("--worst", type=int, default=10, help="endpoints a class and check")
     args = parser.parse_args()
@@ -86,7 +88,11 @@ def main():
         signoff = read_signoff(args.signoff[0], "setup")
         signoff.update(read_signoff(args.signoff[1], "hold"))
         stages.append(("signoff", signoff))
-    by = args.by or stages[-2 if args.signoff else -1][0]
+    if args.flat:
+        flat = {key: row for key, row in read_stage(args.flat[0]).items() if key[0] == "setup"}
+        flat.update({key: row for key, row in read_stage(args.flat[1]).items() if key[0] == "hold"})
+        stages.append(("flat", flat))
+    by = args.by or stages[-1 - bool(args.signoff) - bool(args.flat)][0]
     if by not in [label for label, _ in stages]:
         sys.exit(f"FAIL: no stage {by}")
     last = dict(stages)[by]
