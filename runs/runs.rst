@@ -162,3 +162,25 @@ the platform's wire estimates. Records of the runs are beside this table.
      - not kept
      - not kept
      - :doc:`top_repair`
+   * - top-10
+     - cesme_stc
+     - scan chains from the ports, port reference read again after the strip match, second repair on legal places, Vt swaps on the final wires; sign-off PASS, flat cluster PASS
+     - +23.0
+     - 0
+     - +2.3 at FF (shift, rst_n)
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,855.9
+     - 14,571 and 47,701 fill
+     - :doc:`top_closure`
+   * - top-11
+     - cesme_stc
+     - as top-10, last swaps at a 5 ps hold margin; release build, sign-off PASS under the release bars
+     - +23.0
+     - 0
+     - +5.9 at FF (shift, rst_n)
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,855.9
+     - 14,571 and 47,701 fill
+     - :doc:`top_closure`

@@ -266,8 +266,5 @@ top-6::
    PASS: scan shift build/cesme_stc/6_final.v: 36 chains, 29184 scan flops, 445 to 835 flops a chain, 64 bits through each, tile netlist in every tile over 4 runs, 221 s
    PASS: the scan shift check fails on every deliberate fault
 
-.. figure:: cesme_stc_route.png
-
-   The routed top of run top-6 (``make top-image``): tiles in blue, the
-   strips' cells in orange and red, signal and clock wires from M2 to M7.
-   The supply wires are left out.
+The picture of the routed top (``runs/cesme_stc_route.png``) is renewed
+with each run of record, and now shows run top-11 (:doc:`top_closure`).

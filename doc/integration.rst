@@ -1,0 +1,420 @@
+Cesme-STC integration
+=====================
+
+Cesme-STC (``cesme_stc``) is one hard macro with one clock, one reset and two
+AXI4-Streams. The line store abuts its north edge and sends 960 bits of
+pixels a cycle. The next stage of the ISP sits to the south and takes 192 bits
+of results a cycle. This document gives what the engineer who places the
+macro between them needs: pins, supplies, clock, port budgets, reset, scan and
+configuration, and the figures measured on the layout.
+
+Every figure below is from the final databases of run top-11 (top level) and
+run tile-4 (tile), unless it names another run. Top-11 keeps the placement,
+clock tree and wires of run top-10 and differs from it in one cell, the top's
+reset register ``reset_reg`` behind the synchronizer, which its last stage
+changed from SLVT to LVT for hold. The extracted parasitics of the two runs
+differ only in that cell's type. Figures that name top-10 were measured on
+top-10's databases. `Renewing the figures`_ gives the make target for each.
+
+Outline and pins
+----------------
+
+The macro is a rectangle of 593.688 x 118.530 um with its origin at (0, 0),
+fixed at RTL freeze. Signal pins are on M5 on the north and south edges. No
+pin is on the east or west edge. Signals are routed up to M7 inside the
+macro, and M8 and M9 carry only supply.
+
+Positions are pin centres along the edge (x, in um) as printed by
+``make handoff-pin-table`` from the routed top of run top-11.
+
+=================  =========  ====  =====  =====  ==================
+pins               direction  bits  edge   layer  position (um)
+=================  =========  ====  =====  =====  ==================
+``s_axis_tdata``   input      960   north  M5     11.532 to 582.156
+``scan_in``        input      36    north  M5     39.996 to 553.692
+``scan_out``       output     36    north  M5     40.668 to 553.020
+``s_axis_tlast``   input      1     north  M5     293.964
+``s_axis_tuser``   input      1     north  M5     294.252
+``s_axis_tready``  output     1     north  M5     294.540
+``s_axis_tvalid``  input      1     north  M5     294.828
+``test_mode``      input      1     north  M5     296.268
+``scan_en``        input      1     north  M5     296.556
+``clk``            input      1     north  M5     296.844
+``rst_n``          input      1     north  M5     297.132
+``m_axis_tdata``   output     192   south  M5     278.124 to 315.372
+``m_axis_tvalid``  output     1     south  M5     296.556
+``m_axis_tready``  input      1     south  M5     296.748
+``m_axis_tlast``   output     1     south  M5     296.940
+=================  =========  ====  =====  =====  ==================
+
+The control pins of both streams, the clock and the reset sit at the centre
+of their edge. The pixel lanes sit above the tile columns. Lane ``k`` of the
+north row (``k`` = 0 to 7) lies over the east half of column ``k``, and lane
+``15-k`` of the south row over the west half of the same column, since the
+south row's pixels pass through the north tile. The result lanes are
+interleaved at the centre of the south edge, lane ``k`` beside lane ``15-k``.
+
+====  ============  ==================  ==========  ===========  ==================  =========
+lane  ``s_axis``    north edge x (um)   order       ``m_axis``   south edge x (um)   order
+====  ============  ==================  ==========  ===========  ==================  =========
+0     59:0          50.556 to 74.124    bit 0 high  11:0         278.124 to 280.236  bit 0 low
+1     119:60        123.132 to 146.700  bit 0 high  23:12        282.732 to 284.844  bit 0 low
+2     179:120       195.708 to 219.276  bit 0 high  35:24        287.340 to 289.452  bit 0 low
+3     239:180       268.284 to 291.852  bit 0 high  47:36        291.948 to 294.060  bit 0 low
+4     299:240       340.860 to 364.428  bit 0 high  59:48        297.132 to 299.244  bit 0 low
+5     359:300       413.436 to 437.004  bit 0 high  71:60        301.740 to 303.852  bit 0 low
+6     419:360       486.012 to 509.580  bit 0 high  83:72        306.348 to 308.460  bit 0 low
+7     479:420       558.588 to 582.156  bit 0 high  95:84        310.956 to 313.068  bit 0 low
+8     539:480       519.564 to 543.132  bit 0 low   107:96       313.260 to 315.372  bit 0 low
+9     599:540       446.988 to 470.556  bit 0 low   119:108      308.652 to 310.764  bit 0 low
+10    659:600       374.412 to 397.980  bit 0 low   131:120      304.044 to 306.156  bit 0 low
+11    719:660       301.836 to 325.404  bit 0 low   143:132      299.436 to 301.548  bit 0 low
+12    779:720       229.260 to 252.828  bit 0 low   155:144      294.252 to 296.364  bit 0 low
+13    839:780       156.684 to 180.252  bit 0 low   167:156      289.644 to 291.756  bit 0 low
+14    899:840       84.108 to 107.676   bit 0 low   179:168      285.036 to 287.148  bit 0 low
+15    959:900       11.532 to 35.100    bit 0 low   191:180      280.428 to 282.540  bit 0 low
+====  ============  ==================  ==========  ===========  ==================  =========
+
+"Bit 0 low" means that the lane's lowest bit is at the west end of its span.
+The bits of pixel lanes 0 to 7 therefore rise from east to west, and those of
+lanes 8 to 15 and of every result lane from west to east. The scan pins are
+listed under `Scan`_.
+
+Supply
+------
+
+VDD and VSS each have 14 vertical M9 straps, 1.6 um wide, at a pitch of
+43.2 um, from y = 1.071 um to 117.480 um (VDD) and 117.459 um (VSS). Their
+centres are at x = 13.328 + 43.2n um for VDD and
+x = 9.728 + 43.2n um for VSS, n = 0 to 13 (``make handoff-pin-table``,
+run top-11).
+
+The chip feeds each strap from its supply bumps. The static drop of the
+top level was measured with one feed point on every strap at two heights,
+where the strap crosses its rail's M8 straps nearest a quarter and three
+quarters of the die height, as the specification states under Power.
+These are the 28 points per rail that sign-off takes as ``power.sources``:
+
+====  ========================  ===================
+rail  x (um)                    y (um)
+====  ========================  ===================
+VDD   13.328 + 43.2n, n = 0-13  30.28 and 95.08
+VSS   9.728 + 43.2n, n = 0-13   26.68 and 91.48
+====  ========================  ===================
+
+That is a bump pitch of 43.2 um in x and about 65 um in y for each rail. A
+chip that feeds the straps more sparsely, or off those crossings, must
+measure the drop again. With the points at exactly a quarter and three
+quarters of the height, up to 2 um from the M8 crossings, VSS read 2.61%,
+over the top's share (run top-3).
+
+The 3% limit on static drop per rail is shared out as 1% inside the tile and
+2% at the top, because the drops add. Both were measured at the typical
+corner with the activity of the testbench's workload run.
+
+=====  ================  =================  ==========================
+rail   tile (tile-4)     top (top-11)       sum of the two
+=====  ================  =================  ==========================
+VDD    0.40% (2.78 mV)   1.11% (7.76 mV)    1.51%
+VSS    0.43% (2.99 mV)   1.16% (8.11 mV)    1.59%
+=====  ================  =================  ==========================
+
+The cluster draws 92.5 mW on that workload at TT, 5.07 mW of it in each
+tile (sign-off of top-11 and tile-4).
+
+Clock
+-----
+
+``clk`` is the only clock. It enters at the centre of the north edge
+(x = 296.844 um, M5) and runs at 889 ps (1.125 GHz) in functional use and at
+10 ns (100 MHz) in scan shift. The macro has no other clock and no
+asynchronous crossing but ``rst_n``.
+
+The insertion delay was measured on the flat cluster, with the tile netlist
+and its extracted parasitics in all 16 tiles, by ``make check-clock-tree-SS``
+and ``make check-clock-tree-FF`` on the databases of runs top-11 and tile-4.
+It covers all 29,187 flops (26,704 in the tiles, 2,483 in the top's strips).
+"Late" is the arrival with the 5% late derate, as the 595 ps limit is
+checked. "Midway" is halfway between the early and the late arrival, as
+skew and the port budgets are counted.
+
+=================================================  ========  ========
+figure (ps, from the edge at the ``clk`` pin)      SS        FF
+=================================================  ========  ========
+insertion, late: least                             414.7     259.7
+insertion, late: mean                              442.8     284.4
+insertion, late: most (limit 595)                  466.4     304.0
+insertion, midway: least                           385.9     243.0
+insertion, midway: mean                            411.8     265.6
+insertion, midway: most                            433.4     283.7
+skew, midway (limit 100)                           47.6      40.8
+top level's own flops, midway: mean                413.2     259.8
+clock pin to the tile clock pins, most             307.6     202.5
+adjacent tiles' clock pins apart (limit 15)        12.2      6.2
+=================================================  ========  ========
+
+The earliest flop is in the ingress (``u_ingress.gen_slice[0].skew_data[4]_reg``)
+and the latest in tile 11's horizontal filter
+(``gen_tile[11].u_tile/u_horizontal_filter.u_dot_product.pair_flags[1]_reg``),
+at both corners.
+
+The port budgets count from the top level's own mean (see `Port budgets`_),
+so the chip's clock tree should clock the line store's and the next stage's
+registers at this interface 413.2 ps after the edge at the ``clk`` pin at SS
+and 259.8 ps after it at FF. The strips' registers are clocked late enough
+that this mean and the mean over every flop of the cluster agree. The latter
+is 1.4 ps earlier at SS and 5.8 ps later at FF.
+
+Port budgets
+------------
+
+Each input delay is the time from a clock edge to the data at the pin, and
+each output delay the time that the outside needs after the pin, both counted
+from the reference below. Sign-off drives every input with
+``BUFx4_ASAP7_75t_R`` and loads every output with 5 fF.
+
+=====================  ======================================================  ==========  ===========
+interface              ports                                                   input (ps)  output (ps)
+=====================  ======================================================  ==========  ===========
+north, line store      ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,  355
+                       ``s_axis_tlast``
+north, line store      ``s_axis_tready``                                                   355
+south, next stage      ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``               400
+south, next stage      ``m_axis_tready``                                       445
+test, functional use   ``scan_in``, ``scan_en``, ``test_mode``                 355
+test, functional use   ``scan_out``                                                        355
+test, scan shift       ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``      2,000
+test, scan shift       ``scan_out``                                                        2,000
+=====================  ======================================================  ==========  ===========
+
+These are the largest delays. The least are 0 ps everywhere, so neither side
+needs more hold from the other than a register clocked at the reference
+gives. In scan shift the stream ports keep their functional budgets.
+``rst_n`` is asynchronous in functional use. Its wire from the pin to the
+synchronizer's first stage is bounded to 445 ps and has no hold check.
+
+The budgets count from the mean clock arrival at the top level's own
+registers, midway between early and late, at each corner. Sign-off computes
+that mean with the tiles as their Liberty views and makes the register nearest
+to it the reference pin of every input and output delay. In the sign-off of
+top-11 the mean was 413.2 ps at SS,
+314.9 ps at TT and 259.8 ps at FF after the edge at the ``clk`` pin, and the
+flat session above reads the same 413.2 ps and 259.8 ps on top-11. At SS, for
+example, a pixel bit is timed as reaching its pin 355 ps after the reference
+register's clock, which is about 413.2 + 355 = 768.2 ps after the edge at the
+``clk`` pin, midway between early and late. The line store meets that when its
+launching register is clocked with the top level's mean and its
+clock-to-output and wire fit in 355 ps. The registers at the ports lie within
+14.9 ps of the mean at SS and 7.6 ps at FF (sign-off limit 44.45 ps, top-10).
+
+Flat timing counts the same budgets from the mean over every flop of the
+cluster. In functional mode the flat cluster meets setup at SS by +24.9 ps,
+on ``m_axis_tready`` into the enable of the output stage's clock gate copy
+``u_output_stage.u_output_gate.u_icg_copy1``, and hold at FF by +4.6 ps, on a
+tile's own scan path (top-11, ``make check-flat-timing``).
+
+Sign-off of top-11 reads a worst setup slack of +23.0 ps, on that same
+``m_axis_tready`` path in functional mode at SS, and a worst hold slack of
++5.9 ps, on ``rst_n`` into ``reset_reg`` through the test-mode bypass in
+scan shift at FF. The worst functional hold is +9.3 ps at FF.
+
+Reset
+-----
+
+``rst_n`` is active low and may fall and rise at any time within a cycle. It
+must be low for at least 4 rising edges of ``clk``. It enters a three-stage
+synchronizer, and every port change that it causes happens on a rising edge
+of ``clk``. The line store and the next stage are reset by the same
+``rst_n``.
+
+=================================  =======================================================
+event                              effect at the ports
+=================================  =======================================================
+``rst_n`` seen low at edge ``e``   ``s_axis_tready`` and ``m_axis_tvalid`` low from edge
+                                   ``e+2`` at the latest, and held low through reset
+``rst_n`` seen high at edge ``e``  ``s_axis_tready`` rises at edge ``e+5``, when the last
+                                   tile leaves reset
+=================================  =======================================================
+
+A reset clears every row and configuration packet in flight and returns
+every register to its reset value. The stages behind the synchronizer, the
+minimum length and the reason for it are in the specification, under Reset
+pipeline. The testbench's reset run (``+test=reset``) applies resets of
+exactly 4 edges in mid-traffic, falling at several points within a cycle,
+and passed in the sign-off of top-11, on the RTL and on the final netlist.
+With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
+internal reset directly.
+
+Scan
+----
+
+Every flop is a scan flop except the three synchronizer flops. Scan shift
+runs at 100 MHz with ``scan_en`` and ``test_mode`` high. In functional use
+both are held low and ``scan_out`` is not read. ASAP7's scan flop has only
+an inverted output, so each stage inverts, and a chain with an odd number of
+flops gives its scan input back inverted at ``scan_out``.
+
+==========  ==========================  =====  ==========  ==============  ===============
+chain       flops of                    flops  scan_out    scan_in x (um)  scan_out x (um)
+==========  ==========================  =====  ==========  ==============  ===============
+``2k``      tile ``k``                  835    inverted    see below       see below
+``2k+1``    tile ``k``                  834    true        see below       see below
+32          top, east half              586    true        295.980         297.420
+33          top, east half              587    inverted    295.692         297.708
+34          top, west half              653    inverted    295.404         297.996
+35          top, west half              654    true        295.116         298.284
+==========  ==========================  =====  ==========  ==============  ===============
+
+Tile ``k``'s pair of scan pins sits above the tile's column. For the north
+row (tile ``k`` = 0 to 7), ``scan_in[2k]`` is at x = 39.996 + 72.576k um and
+``scan_in[2k+1]`` 0.336 um east of it, and ``scan_out[2k]`` is at
+x = 40.668 + 72.576k um and ``scan_out[2k+1]`` 0.384 um east of it. For the
+south row (tile ``15-k``, in column ``k``), ``scan_in[31-2k]`` is at
+x = 45.324 + 72.576k um and ``scan_in[30-2k]`` 0.336 um east of it, and
+``scan_out[31-2k]`` is at x = 44.604 + 72.576k um and ``scan_out[30-2k]``
+0.384 um east of it.
+
+Each of the top's chains starts in the north strip beside its ports, runs
+along the strip to the die's side, crosses there to the south strip and ends
+at the centre of the south strip. Chains 32 and 33 cover the east half of
+the strips and chains 34 and 35 the west half.
+
+The chain lengths are those of the stitch listings of both levels (runs
+tile-4 and top-11), 29,184 scan flops in all. The longest chain needs 835
+shift cycles, 8.35 us at 100 MHz. ``make check-scan-flat`` on the routed
+netlists of tile-4 and top-11 shifted 64 bits through every one of the 36
+chains, with the tile netlist in every tile, and gave the same lengths and
+the polarities above. Sign-off of top-11 timed the shift mode with a setup
+slack of +7,318 ps at SS and a hold slack of +5.9 ps at FF.
+
+Straps and configuration
+------------------------
+
+The macro has no strap pins. ``NUM_TILES`` is 16 in the hardened macro, and
+the top level ties each tile's position straps (``edge_left`` high in tile
+0, ``edge_right`` high in tile 15) with tie cells of its own. Nothing is set
+from outside but the in-band configuration.
+
+Configuration travels on the pixel stream. A beat accepted at a row boundary
+with ``s_axis_tuser`` high starts a configuration packet, which ends with the
+first beat that has ``s_axis_tlast`` high. Each beat carries one register
+write in lane 0 bits 31:0, and every write goes to all tiles. Registers
+cannot be read.
+
+=================  =============================================  =========  ==========================
+address            register                                       data bits  reset value
+=================  =============================================  =========  ==========================
+``16p + t``        ``VC[p][t]``, vertical tap ``t`` of pass p     9:0        256 for ``t`` = 2, else 0
+``16p + 8 + t``    ``HC[p][t]``, horizontal tap ``t`` of pass p   9:0        256 for ``t`` = 2, else 0
+``0x40``           ``ACTIVE_PASS``                                1:0        0
+``0x41``           ``STRIP_WIDTH`` (``W``)                        10:0       512
+=================  =============================================  =========  ==========================
+
+The address is in bits 23:16 of the write and the data in bits 15:0. ``p``
+is 0 to 3 and ``t`` 0 to 4. Coefficients are 10-bit two's complement with 8
+fraction bits, and after reset every pass is the identity filter. A strip
+width outside 8 to 1,024 and a write to any other address are ignored. A
+packet takes effect for every row after it and for none before it, and the
+cluster holds ``s_axis_tready`` low while it drains and applies the packet.
+The full sequence is in the Cesme-STC interface, under Configuration.
+
+Known risks
+-----------
+
+The specification names four known risks (Known risks). The table gives the
+worst slack of each risk's own path classes in the flat cluster, in
+functional mode, from the run record Flat timing by path class
+(``make check-flat-classes``, runs top-11 and tile-4, release build), with
+the other figures measured on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 38 28
+
+   * - risk
+     - path class
+     - measured (ps)
+     - other figures, run and target
+   * - The stall net reaching every tile in one cycle across the full width
+     - stall distribution (374 paths)
+     - setup +124.5 at SS and +261.7 at FF, hold +62.1 at SS and +25.3 at FF
+     - Each tile's ``stall_in`` is on a net of its own: no top-level net
+       joins two tiles but the 1,312 planned links (top-11,
+       ``make check-links``). The ready input's own path, class south
+       ports, has the cluster's worst setup, +24.9 ps at SS (top-11).
+   * - Hold on the neighbour links, given differing tile clock latencies
+     - neighbour links (1,624 paths), ring turns east and west (116 and 21)
+     - hold +52.9 at FF and +119.3 at SS on the links, +90.9 and +74.3 at
+       FF on the ring turns, setup +481.3 at SS on the links
+     - Adjacent tiles' clock pins are 12.2 ps apart at SS and 6.2 ps at FF,
+       limit 15 ps (top-11 and tile-4, ``make check-clock-tree-SS`` and
+       ``-FF``).
+   * - The 960-bit bus feeding through the north row
+     - north ports (993 paths), ingress (976), pixel feedthrough (488)
+     - setup +29.4, +386.9 and +504.8 at SS, hold +19.6, +18.0 and +73.7
+       at FF, in that order
+     - All 1,312 links, the 488 pixel feedthrough bits among them, stay in
+       their channels. The longest is 1.30 times its channel width (limit
+       1.5), and every pair of pins is straight across, 0 um apart (top-11,
+       ``make check-links``, ``make check-pins``).
+   * - The multiplier stages on the Vt mix
+     - multiplier stages (9,184 paths)
+     - setup +30.0 at SS and +412.3 at FF, hold +47.1 at SS and +17.1 at FF
+     - The multipliers' cells are 3.24% SLVT (4,576 of 141,328 in the 16
+       tiles). SLVT is 3.86% of the tile's cells, 0.08% of the top's and
+       3.62% of the flat cluster's, limit 25% (tile-4 and top-11,
+       ``make check-slvt``).
+
+Open items
+----------
+
+- The tile's Liberty views count the 4 fF load that the tile's constraints
+  put on its outputs in every clock-to-output arc, about 10 ps at SS. The
+  top's sign-off, which times the tiles by these views, is therefore
+  pessimistic for setup and optimistic for hold by that much on paths from
+  tile outputs. Flat timing reads the tile netlist and parasitics and is not
+  affected. Setting the load to 0 after the port constraints did not take it
+  off, and neither the views nor the top were rebuilt.
+- The top's Liberty views (``cesme_stc_ss.lib`` and ``cesme_stc_ff.lib``)
+  agree with the flat cluster within 0.00 ps on every stream port and on
+  ``rst_n``. Their clock tree path attributes leave out the tiles'
+  insertion, 280.9 ps in the view against 433.7 ps flat at SS and 200.3 ps
+  against 301.9 ps at FF. The scan ports' arcs differ by up to 30.3 ps
+  (``scan_in``) and 14.4 ps (``scan_en``) at SS, and 21.5 ps and 8.2 ps at
+  FF. ``make check-handoff-liberty-SS`` and ``-FF`` fail on these values
+  (top-11). The integrator must take the insertion from `Clock`_, not from
+  the views.
+- The top's DRC in sign-off runs on 144 of the die's 720 windows a run, as
+  the command chooses. Top-11's DRC ran with the default draw and with two
+  more seeds, and the three runs together checked about 261 of the 720
+  windows (``runs/drc_windows.txt``). The other windows were not checked.
+- The repair stage routes the clock nets again, and that route moves hold
+  by up to 8.1 ps from the stage's own timing (top-10). The last stage, which
+  times the extracted wires and swaps cells on them, covers that movement.
+
+Renewing the figures
+--------------------
+
+Each figure comes from one target on the final databases. Run the OpenROAD
+and OpenSTA targets with ``OWN_THREADS=2`` and one at a time, and the scan
+shift on the final netlists.
+
+=================================================  ===================================================================
+figures                                            how they are made
+=================================================  ===================================================================
+outline, signal pins, lanes, scan pins, supply     ``make handoff-pin-table``
+straps
+clock insertion, skew, adjacent tiles, top         ``make check-clock-tree-SS``, then ``make check-clock-tree-FF``,
+level's own mean                                   and ``make check-clock-tree-bad`` to see the check fail on a bad input
+reference of the port budgets, port registers'     ``signoff run signoff/cesme_stc.toml --only timing``, figures
+spread                                             ``clock_arrival_clk_func_*_ns`` and the ``clocks`` check's items
+static drop and power                              ``signoff run signoff/cesme_stc.toml --only power,ir``, and the
+                                                   same for ``signoff/stc_tile.toml``
+scan chain lengths and polarity                    ``make check-scan-flat SCAN_TILE_NETLIST=build/stc_tile/6_final.v
+                                                   SCAN_TOP_NETLIST=build/cesme_stc/6_final.v``
+flat setup and hold                                ``make check-flat-timing``
+flat slack by path class, the known risks          ``make check-flat-classes``, then ``make flat-class-table``
+SLVT share, links, pin alignment                   ``make check-slvt``, ``make check-links``, ``make check-pins``
+top's Liberty views against the flat cluster       ``make check-handoff-liberty-SS``, then
+                                                   ``make check-handoff-liberty-FF``
+=================================================  ===================================================================
