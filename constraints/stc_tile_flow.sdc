@@ -2,6 +2,7 @@
 set clock_period 889
 source [file join [file dirname [info script]] stc_tile_clock.sdc]
 source [file join [file dirname [info script]] stc_tile_drivers.sdc]
+source [file join [file dirname [info script]] stc_tile_loads.sdc]
 source [file join [file dirname [info script]] stc_tile_ports.sdc]
 
 # Repair

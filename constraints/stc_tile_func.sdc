@@ -10,4 +10,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] stc_tile_drivers.sdc]
+source [file join [file dirname [info script]] stc_tile_loads.sdc]
 source [file join [file dirname [info script]] stc_tile_ports.sdc]

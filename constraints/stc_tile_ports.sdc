@@ -20,11 +20,6 @@ set link_input_min [expr {$sender_clock_to_output - 15 - 16}]
 # of the check.
 set output_min [expr {10 - $sender_clock_to_output}]
 
-# Loads
-# An output drives a channel net of up to 1.5 channel widths or a strip net
-# of about 20 um, and one port buffer.
-set_load 4 [all_outputs]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

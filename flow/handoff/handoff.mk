@@ -28,7 +28,7 @@ HANDOFF_FLAT_REPORTS ?= $(OWN_DIR)/flat_classes_func_SS.rpt $(OWN_DIR)/flat_clas
   $(OWN_DIR)/flat_timing_func_SS.rpt $(OWN_DIR)/flat_timing_func_FF.rpt
 
 # Constraint files that each level's mode files source
-HANDOFF_TILE_SDC_FILES := $(TILE_SDC_COMMON) constraints/stc_tile_drivers.sdc
+HANDOFF_TILE_SDC_FILES := $(TILE_SDC_COMMON) $(TILE_ENVIRONMENT_SDC)
 HANDOFF_TOP_SDC_FILES := constraints/cesme_stc_common.sdc /opt/signoff/sdc.tcl
 
 HANDOFF_SESSION_FILES := flow/common/liberty.tcl flow/common/corners.tcl flow/common/design_setup.tcl \

@@ -17,7 +17,8 @@ TILE_SDC_COMMON := constraints/stc_tile_clock.sdc constraints/stc_tile_ports.sdc
 export TILE_FLOW_SDC := constraints/stc_tile_flow.sdc
 export TILE_FUNC_SDC := constraints/stc_tile_func.sdc
 export TILE_VIEW_SDC := constraints/stc_tile_views.sdc
-TILE_FLOW_SDC_FILES := $(TILE_FLOW_SDC) constraints/stc_tile_drivers.sdc $(TILE_SDC_COMMON)
+TILE_ENVIRONMENT_SDC := constraints/stc_tile_drivers.sdc constraints/stc_tile_loads.sdc
+TILE_FLOW_SDC_FILES := $(TILE_FLOW_SDC) $(TILE_ENVIRONMENT_SDC) $(TILE_SDC_COMMON)
 
 # Synthesis
 export TILE_SYNTH_PERIOD := 889
