@@ -152,11 +152,3 @@ built = "build/handoff/cesme_stc_func.sdc"
 [[rebuilt]]
 committed = "views/cesme_stc_shift.sdc"
 built = "build/handoff/cesme_stc_shift.sdc"
-
-[[rebuilt]]
-committed = "views/cesme_stc.v"
-built = "build/handoff/cesme_stc.v"
-
-[[rebuilt]]
-committed = "views/cesme_stc_lvs.v"
-built = "build/handoff/cesme_stc_lvs.v"

@@ -144,13 +144,5 @@ committed = "views/stc_tile_shift.sdc"
 built = "build/handoff/stc_tile_shift.sdc"
 
 [[rebuilt]]
-committed = "views/stc_tile.v"
-built = "build/handoff/stc_tile.v"
-
-[[rebuilt]]
-committed = "views/stc_tile_lvs.v"
-built = "build/handoff/stc_tile_lvs.v"
-
-[[rebuilt]]
 committed = "doc/pin_plan.csv"
 built = "build/handoff/stc_tile_pin_plan.csv"

@@ -189,10 +189,10 @@ $(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOF
 
 # Committed views
 # The reviewable views are committed as the build writes them, and sign-off's
-# rebuilt check compares the two. GDS and SPEF stay in the build.
+# rebuilt check compares the two. Netlists, GDS and SPEF stay in the build,
+# and the manifest gives their sizes and hashes.
 HANDOFF_VIEWS := $(TILE).lef $(TILE)_ss.lib $(TILE)_tt.lib $(TILE)_ff.lib $(TILE)_func.sdc $(TILE)_shift.sdc \
-  $(TILE).v $(TILE)_lvs.v cesme_stc.lef cesme_stc_ss.lib cesme_stc_ff.lib cesme_stc_func.sdc cesme_stc_shift.sdc \
-  cesme_stc.v cesme_stc_lvs.v
+  cesme_stc.lef cesme_stc_ss.lib cesme_stc_ff.lib cesme_stc_func.sdc cesme_stc_shift.sdc
 
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(TILE)_pin_plan.csv
 	@mkdir -p views
