@@ -118,6 +118,11 @@ name = "coefficients_kept_through_reset"
 patch = "tests/cases/faults/coefficients_kept_through_reset.patch"
 fails = "bench"
 
+[[fault]]
+name = "one_tile_stall_register_late"
+patch = "tests/cases/faults/one_tile_stall_register_late.patch"
+fails = "bench"
+
 # Committed hand-off views, as make handoff-commit copies them from the build
 [[rebuilt]]
 committed = "views/stc_tile.lef"
