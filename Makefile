@@ -93,8 +93,11 @@ check-reset-x-bad:
 
 # Full build and sign-off of every level, outside CI
 # Every step runs even when an earlier one fails, so one run lists every miss.
+# The views' check runs on the hand-off files, after the sign-off steps that
+# write them, and its bad-input run stays a step of its own beside it, as the
+# scan and reset checks' do.
 SIGNOFF_STEPS := signoff-tile signoff-top own-checks own-checks-bad check-flat-classes check-floorplan check-scan \
-  check-scan-bad check-reset-x check-reset-x-bad
+  check-scan-bad check-reset-x check-reset-x-bad check-handoff-liberty check-handoff-liberty-bad
 FINAL_NETLISTS := SCAN_TILE_NETLIST=build/stc_tile/6_final.v SCAN_TOP_NETLIST=build/cesme_stc/6_final.v
 
 .PHONY: signoff signoff-tile signoff-top

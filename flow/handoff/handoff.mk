@@ -154,16 +154,35 @@ $(HANDOFF_DIR)/cesme_stc.lef: $(HANDOFF_STAMPS)/cesme_stc_lef.stamp
 	@$(call handoff_file,$@,cesme_stc abstract. $(call made_by,flow/handoff/abstract.tcl,$(HANDOFF_TOP_DB)),$@.tmp)
 
 # Top timing views, one corner per session
-$(HANDOFF_STAMPS)/cesme_stc_lib.stamp: FORCE | $(HANDOFF_TOP_TARGET)
-	@$(STAMP) $@ --files $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_VIEW_SDC) \
-	  flow/handoff/timing_model.tcl $(HANDOFF_SESSION_FILES) --env $(HANDOFF_SESSION_ENV)
+# The views come from the flat cluster, every tile bound to its hand-off
+# netlist and parasitics, so that the clock tree paths count the tiles' own
+# insertion and the scan and stream arcs follow the tiles' timing. A view from
+# the top's database with the tile views left the tiles' insertion out of the
+# clock tree paths and missed scan_in's arcs by up to 30 ps.
+HANDOFF_FLAT_INPUTS = $(HANDOFF_DIR)/$(TILE).v $(HANDOFF_DIR)/cesme_stc.v
+HANDOFF_FLAT_SPEF = $(foreach level,$(TILE) cesme_stc,$(HANDOFF_DIR)/$(level)_ss.spef $(HANDOFF_DIR)/$(level)_ff.spef)
+HANDOFF_STA = $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+
+# Flat cluster of the hand-off files at one corner: corner, lower-case corner
+handoff_flat_env = env FLAT_LIBS="$(LIBS_$(1))" TILE_CHECK_NETLIST=$(HANDOFF_DIR)/$(TILE).v \
+  TOP_CHECK_NETLIST=$(HANDOFF_DIR)/cesme_stc.v TILE_CHECK_SPEF=$(HANDOFF_DIR)/$(TILE)_$(2).spef \
+  TOP_CHECK_SPEF=$(HANDOFF_DIR)/cesme_stc_$(2).spef TOP=cesme_stc FLAT_CORNER=$(1) FLAT_SDC=$(TOP_VIEW_SDC) \
+  FLAT_CLOCKS=propagated
+
+$(HANDOFF_STAMPS)/cesme_stc_lib.stamp: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_FLAT_SPEF) FORCE
+	@$(STAMP) $@ --files $(HANDOFF_FLAT_INPUTS) $(HANDOFF_FLAT_SPEF) $(TOP_VIEW_SDC) flow/handoff/flat_model.tcl \
+	  flow/checks/flat_load.tcl flow/handoff/header.py --env LIBS_SS LIBS_FF NUM_TILES
 
 define handoff_top_lib
-	$(call handoff_openroad,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/cesme_stc_$(2)_lib.log,\
-	  CORNER=$(1) HANDOFF_MACRO_LIBS=$(TILE_LIB_$(1)) HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
-	  HANDOFF_VIEW_SDC=$(TOP_VIEW_SDC) HANDOFF_LIB=$(HANDOFF_DIR)/cesme_stc_$(2).lib)
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "sta flow/handoff/flat_model.tcl ($(1))"
+	@$(call handoff_flat_env,$(1),$(2)) FLAT_VIEW=$(HANDOFF_DIR)/cesme_stc_$(2).lib.tmp \
+	  $(HANDOFF_STA) flow/handoff/flat_model.tcl > $(HANDOFF_LOGS)/cesme_stc_$(2)_lib.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/cesme_stc_$(2)_lib.log; \
+	       echo "FAILED: flow/handoff/flat_model.tcl, see $(HANDOFF_LOGS)/cesme_stc_$(2)_lib.log"; exit 1; }
 	@$(call handoff_file,$(HANDOFF_DIR)/cesme_stc_$(2).lib,cesme_stc timing view at $(1). \
-	  $(call made_by,flow/handoff/timing_model.tcl,$(HANDOFF_TOP_DB) with $(TOP_VIEW_SDC)),$(HANDOFF_DIR)/cesme_stc_$(2).lib.tmp)
+	  $(call made_by,flow/handoff/flat_model.tcl,the flat cluster of $(HANDOFF_FLAT_INPUTS) and their SPEF \
+	  with $(TOP_VIEW_SDC)),$(HANDOFF_DIR)/cesme_stc_$(2).lib.tmp)
 
 endef
 
@@ -203,55 +222,122 @@ handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(T
 	  || { cp $(HANDOFF_DIR)/$(TILE)_pin_plan.csv doc/pin_plan.csv; echo "doc/pin_plan.csv written"; }
 	@echo "handoff-commit: views/ and doc/pin_plan.csv match $(HANDOFF_DIR)"
 
-# Top view against the flat cluster
-# The flat cluster, every tile bound to its hand-off netlist and parasitics,
-# gets a view of its own from the same constraints at the same corner, and
-# every port arc of the top's view must lie within the tolerance of it. The
-# tolerance is half the 10 ps hold uncertainty, so that an error of the view
-# can't use up the integrator's hold margin.
+# Views against each level's own timing
+# Each level's view at SS and FF is compared with the port timing that
+# OpenSTA's path reports give on the level itself, with no port load and at
+# the ideal input slew (flow/handoff/port_timing.tcl): the tile alone from its
+# hand-off netlist and parasitics, the top as the flat cluster. Every
+# clock-to-output, input-to-output, setup and hold arc and the clock tree
+# paths must lie within the level's tolerance. The view's one table an arc
+# holds the latest clock to output, so the earliest is listed beside it and
+# not judged.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/checks
-HANDOFF_LIBERTY_TOLERANCE_PS ?= 5
-HANDOFF_STA = $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
-HANDOFF_FLAT_INPUTS = $(HANDOFF_DIR)/$(TILE).v $(HANDOFF_DIR)/cesme_stc.v
-HANDOFF_COMPARE = $(PYTHON) flow/handoff/liberty_compare.py --tolerance-ps $(HANDOFF_LIBERTY_TOLERANCE_PS)
+HANDOFF_COMPARE = $(PYTHON) flow/handoff/liberty_compare.py
 
-.PHONY: check-handoff-liberty check-handoff-liberty-bad check-handoff-pin-plan-bad
+# Tolerances (ps)
+# A path from a top port reads one arc of the top's view, which may take
+# half of the 10 ps hold uncertainty. A path between tiles reads two arcs of
+# the tile's view, the sender's clock to output and the receiver's hold, so
+# each gets half of that. The tile's 4 fF port load, which earlier views
+# counted, moved their clock-to-output arcs by 4.8 to 5.7 ps at FF.
+HANDOFF_LIBERTY_TOLERANCE_PS ?= 5
+HANDOFF_TILE_LIBERTY_TOLERANCE_PS ?= 2.5
+
+.PHONY: check-handoff-liberty check-handoff-liberty-SS check-handoff-liberty-FF check-handoff-liberty-bad \
+  check-handoff-liberty-tile-bad check-handoff-liberty-top-bad check-handoff-pin-plan-bad
 
 check-handoff-liberty: check-handoff-liberty-SS check-handoff-liberty-FF
 
-define handoff_flat_rule
-$$(HANDOFF_STAMPS)/cesme_stc_flat_$(2).stamp: $$(HANDOFF_FLAT_INPUTS) $$(HANDOFF_DIR)/$$(TILE)_$(2).spef \
-    $$(HANDOFF_DIR)/cesme_stc_$(2).spef FORCE
-	@$$(STAMP) $$@ --files $$(HANDOFF_FLAT_INPUTS) $$(HANDOFF_DIR)/$$(TILE)_$(2).spef $$(HANDOFF_DIR)/cesme_stc_$(2).spef \
-	  $$(TOP_VIEW_SDC) flow/handoff/flat_model.tcl flow/checks/flat_load.tcl --env LIBS_$(1) NUM_TILES
+# Port timing of each level: level, corner, lower-case corner
+HANDOFF_TILE_TIMING_FILES = $(HANDOFF_DIR)/$(TILE).v $(TILE_VIEW_SDC) $(TILE_SDC_COMMON) flow/handoff/port_timing.tcl
+HANDOFF_TOP_TIMING_FILES = $(HANDOFF_FLAT_INPUTS) $(TOP_VIEW_SDC) flow/handoff/port_timing.tcl flow/checks/flat_load.tcl
+HANDOFF_TILE_TIMING_SPEF_ss = $(HANDOFF_DIR)/$(TILE)_ss.spef
+HANDOFF_TILE_TIMING_SPEF_ff = $(HANDOFF_DIR)/$(TILE)_ff.spef
+HANDOFF_TOP_TIMING_SPEF_ss = $(HANDOFF_DIR)/$(TILE)_ss.spef $(HANDOFF_DIR)/cesme_stc_ss.spef
+HANDOFF_TOP_TIMING_SPEF_ff = $(HANDOFF_DIR)/$(TILE)_ff.spef $(HANDOFF_DIR)/cesme_stc_ff.spef
+HANDOFF_TILE_TIMING_ENV = PORT_TIMING_LEVEL=block PORT_TIMING_LIBS="$(LIBS_$(1))" \
+  PORT_TIMING_NETLIST=$(HANDOFF_DIR)/$(TILE).v PORT_TIMING_TOP=$(TILE) PORT_TIMING_SPEF=$(HANDOFF_DIR)/$(TILE)_$(2).spef \
+  PORT_TIMING_SDC=$(TILE_VIEW_SDC)
+HANDOFF_TOP_TIMING_ENV = $(call handoff_flat_env,$(1),$(2)) PORT_TIMING_LEVEL=flat
 
-$$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).lib: $$(HANDOFF_STAMPS)/cesme_stc_flat_$(2).stamp
+define handoff_port_timing_rule
+$$(HANDOFF_STAMPS)/$(1)_port_timing_$(3).stamp: $$(HANDOFF_$(4)_TIMING_FILES) $$(HANDOFF_$(4)_TIMING_SPEF_$(3)) FORCE
+	@$$(STAMP) $$@ --files $$(HANDOFF_$(4)_TIMING_FILES) $$(HANDOFF_$(4)_TIMING_SPEF_$(3)) --env LIBS_$(2) NUM_TILES
+
+$$(HANDOFF_CHECK_DIR)/$(1)_port_timing_$(3).csv: $$(HANDOFF_STAMPS)/$(1)_port_timing_$(3).stamp
 	@mkdir -p $$(HANDOFF_CHECK_DIR)
-	@echo "sta flow/handoff/flat_model.tcl ($(1))"
-	@env FLAT_LIBS="$$(LIBS_$(1))" TILE_CHECK_NETLIST=$$(HANDOFF_DIR)/$$(TILE).v TOP_CHECK_NETLIST=$$(HANDOFF_DIR)/cesme_stc.v \
-	  TILE_CHECK_SPEF=$$(HANDOFF_DIR)/$$(TILE)_$(2).spef TOP_CHECK_SPEF=$$(HANDOFF_DIR)/cesme_stc_$(2).spef TOP=cesme_stc \
-	  FLAT_CORNER=$(1) FLAT_SDC=$$(TOP_VIEW_SDC) FLAT_CLOCKS=propagated FLAT_VIEW=$$@ \
-	  $$(HANDOFF_STA) flow/handoff/flat_model.tcl > $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).log 2>&1 \
-	  || { tail -5 $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).log; \
-	       echo "FAILED: flat view at $(1), see $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).log"; exit 1; }
-
-.PHONY: check-handoff-liberty-$(1)
-check-handoff-liberty-$(1): $$(HANDOFF_DIR)/cesme_stc_$(2).lib $$(HANDOFF_CHECK_DIR)/cesme_stc_flat_$(2).lib
-	$$(call own_check,top view against flat $(1),$$(HANDOFF_CHECK_DIR)/liberty_$(2).log,\
-	  $$(HANDOFF_COMPARE) $$^ --label "top view against flat $(1)")
+	@echo "sta flow/handoff/port_timing.tcl ($(1) $(2))"
+	@$$(call HANDOFF_$(4)_TIMING_ENV,$(2),$(3)) PORT_TIMING_FILE=$$@ $$(HANDOFF_STA) flow/handoff/port_timing.tcl \
+	  > $$(HANDOFF_CHECK_DIR)/$(1)_port_timing_$(3).log 2>&1 \
+	  || { tail -5 $$(HANDOFF_CHECK_DIR)/$(1)_port_timing_$(3).log; \
+	       echo "FAILED: port timing of $(1) at $(2), see $$(HANDOFF_CHECK_DIR)/$(1)_port_timing_$(3).log"; exit 1; }
 endef
-$(eval $(call handoff_flat_rule,SS,ss))
-$(eval $(call handoff_flat_rule,FF,ff))
+$(eval $(call handoff_port_timing_rule,$(TILE),SS,ss,TILE))
+$(eval $(call handoff_port_timing_rule,$(TILE),FF,ff,TILE))
+$(eval $(call handoff_port_timing_rule,cesme_stc,SS,ss,TOP))
+$(eval $(call handoff_port_timing_rule,cesme_stc,FF,ff,TOP))
 
-# The view check must fail on a view with one clock-to-output arc 20 ps late
+# View check: level, corner, lower-case corner, label of the level, tolerance
+handoff_liberty_check = $(HANDOFF_COMPARE) $(HANDOFF_DIR)/$(1)_$(3).lib $(HANDOFF_CHECK_DIR)/$(1)_port_timing_$(3).csv \
+  --cell $(1) --tolerance-ps $(5) --label "$(4) view against its own timing $(2)"
+
+define handoff_liberty_rule
+.PHONY: check-handoff-liberty-tile-$(1) check-handoff-liberty-top-$(1)
+check-handoff-liberty-$(1): check-handoff-liberty-tile-$(1) check-handoff-liberty-top-$(1)
+
+check-handoff-liberty-tile-$(1): $$(HANDOFF_DIR)/$$(TILE)_$(2).lib $$(HANDOFF_CHECK_DIR)/$$(TILE)_port_timing_$(2).csv
+	$$(call own_check,tile view against its own timing $(1),$$(HANDOFF_CHECK_DIR)/liberty_$$(TILE)_$(2).log,\
+	  $$(call handoff_liberty_check,$$(TILE),$(1),$(2),tile,$$(HANDOFF_TILE_LIBERTY_TOLERANCE_PS)))
+
+check-handoff-liberty-top-$(1): $$(HANDOFF_DIR)/cesme_stc_$(2).lib $$(HANDOFF_CHECK_DIR)/cesme_stc_port_timing_$(2).csv
+	$$(call own_check,top view against its own timing $(1),$$(HANDOFF_CHECK_DIR)/liberty_cesme_stc_$(2).log,\
+	  $$(call handoff_liberty_check,cesme_stc,$(1),$(2),top,$$(HANDOFF_LIBERTY_TOLERANCE_PS)))
+endef
+$(eval $(call handoff_liberty_rule,SS,ss))
+$(eval $(call handoff_liberty_rule,FF,ff))
+
+# Bad inputs
+# The top's check must fail on a view with one clock-to-output arc 20 ps
+# late. The tile's must fail on a view with one hold arc 5 ps late, and on a
+# view written with the tile's 4 fF output load, as the views were before
+# the loads left the views' constraints.
 HANDOFF_BAD_ARC := m_axis_tdata[0] from clk rising_edge cell_rise
+HANDOFF_TILE_BAD_ARC := pix_in[0] from clk hold_rising rise_constraint
+HANDOFF_TILE_LOADED_ARC := pix_ft_out[0] from clk rising_edge cell_rise
+HANDOFF_TILE_LOADED_SDC := tests/cases/stc_tile_views_loaded.sdc
 
-check-handoff-liberty-bad: $(HANDOFF_DIR)/cesme_stc_ss.lib $(HANDOFF_CHECK_DIR)/cesme_stc_flat_ss.lib
+check-handoff-liberty-bad: check-handoff-liberty-top-bad check-handoff-liberty-tile-bad
+
+check-handoff-liberty-top-bad: $(HANDOFF_DIR)/cesme_stc_ss.lib $(HANDOFF_CHECK_DIR)/cesme_stc_port_timing_ss.csv
 	@$(PYTHON) tests/cases/shift_liberty_arc.py $< $(HANDOFF_CHECK_DIR)/bad_cesme_stc_ss.lib 'm_axis_tdata[0]' \
 	  rising_edge cell_rise 20
-	$(call own_check_bad,top view against flat SS,$(HANDOFF_CHECK_DIR)/liberty_bad.log,\
-	  $(HANDOFF_COMPARE) $(HANDOFF_CHECK_DIR)/bad_cesme_stc_ss.lib $(HANDOFF_CHECK_DIR)/cesme_stc_flat_ss.lib \
-	  --label "top view against flat SS",Over tolerance: $(HANDOFF_BAD_ARC))
+	$(call own_check_bad,top view against its own timing SS,$(HANDOFF_CHECK_DIR)/liberty_cesme_stc_bad.log,\
+	  $(call handoff_bad_check,cesme_stc,bad_cesme_stc_ss.lib,top,$(HANDOFF_LIBERTY_TOLERANCE_PS)),Over tolerance: $(HANDOFF_BAD_ARC))
+
+check-handoff-liberty-tile-bad: $(HANDOFF_DIR)/$(TILE)_ss.lib $(HANDOFF_CHECK_DIR)/$(TILE)_port_timing_ss.csv \
+    $(HANDOFF_CHECK_DIR)/bad_$(TILE)_loaded_ss.lib
+	@$(PYTHON) tests/cases/shift_liberty_arc.py $< $(HANDOFF_CHECK_DIR)/bad_$(TILE)_ss.lib 'pix_in[0]' \
+	  hold_rising rise_constraint 5
+	$(call own_check_bad,tile view against its own timing SS,$(HANDOFF_CHECK_DIR)/liberty_$(TILE)_bad.log,\
+	  $(call handoff_bad_check,$(TILE),bad_$(TILE)_ss.lib,tile,$(HANDOFF_TILE_LIBERTY_TOLERANCE_PS)),Over tolerance: $(HANDOFF_TILE_BAD_ARC))
+	$(call own_check_bad,tile view against its own timing SS,$(HANDOFF_CHECK_DIR)/liberty_$(TILE)_loaded_bad.log,\
+	  $(call handoff_bad_check,$(TILE),bad_$(TILE)_loaded_ss.lib,tile,$(HANDOFF_TILE_LIBERTY_TOLERANCE_PS)),Over tolerance: $(HANDOFF_TILE_LOADED_ARC))
+
+# Bad view check at SS: level, bad view, label of the level, tolerance
+handoff_bad_check = $(HANDOFF_COMPARE) $(HANDOFF_CHECK_DIR)/$(2) $(HANDOFF_CHECK_DIR)/$(1)_port_timing_ss.csv --cell $(1) \
+  --tolerance-ps $(4) --label "$(3) view against its own timing SS"
+
+# Tile view at SS written as make tile-views writes it, but with the output
+# loads in its constraints
+$(HANDOFF_STAMPS)/$(TILE)_loaded_view.stamp: FORCE | $(HANDOFF_TILE_TARGET)
+	@$(STAMP) $@ --files $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(HANDOFF_TILE_LOADED_SDC) $(TILE_SDC_COMMON) \
+	  $(TILE_ENVIRONMENT_SDC) flow/tile/timing_model.tcl flow/common/liberty.tcl flow/common/design_setup.tcl \
+	  --env $(TILE_VIEW_ENV)
+
+$(HANDOFF_CHECK_DIR)/bad_$(TILE)_loaded_ss.lib: $(HANDOFF_STAMPS)/$(TILE)_loaded_view.stamp
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_openroad,flow/tile/timing_model.tcl,$(HANDOFF_LOGS)/bad_$(TILE)_loaded_ss.log,\
+	  VIEW_FILE=$@ CORNER=SS TILE_VIEW_SDC=$(HANDOFF_TILE_LOADED_SDC))
 
 # The pin plan table must refuse an abstract with one pin moved by an M5 track
 check-handoff-pin-plan-bad:

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Compare the port arcs of a level's timing view with the flat cluster's."""
+"""Compare the port arcs of a level's timing view with the port timing measured on the level."""
 
 import argparse
+import bisect
+import csv
 import re
 import sys
 
@@ -118,13 +120,15 @@ def numbers(args):
     return [float(value) for arg in args for value in arg.replace(",", " ").split()]
 
 
-def load(path):
+def load_view(path):
+    """Arcs of a one-cell view, in ps, with the load that each table is read at."""
     with open(path) as stream:
         library = parse(stream.read())
     unit = library.attributes.get("time_unit", "").strip()
     if unit not in TIME_UNITS_PS:
         raise ValueError(f"time unit '{unit}' is not ps or ns")
     scale = TIME_UNITS_PS[unit]
+    templates = {child.args[0]: child.attributes for child in library.children if child.kind == "lu_table_template"}
     cells = [child for child in library.children if child.kind == "cell"]
     if len(cells) != 1:
         raise ValueError(f"{len(cells)} cells, expected one")
@@ -142,25 +146,60 @@ def load(path):
         for timing in (child for child in pin.children if child.kind == "timing"):
             arc_type = timing.attributes.get("timing_type", "combinational")
             related = timing.attributes.get("related_pin", "")
-            sense = timing.attributes.get("timing_sense", "")
             for table in (child for child in timing.children if child.kind in TABLES):
-                key = (pin.args[0], related, arc_type, sense, table.kind)
+                key = (pin.args[0], related, arc_type, table.kind)
                 if key in arcs:
-                    raise ValueError(f"arc {' '.join(filter(None, key))} appears twice")
-                index = numbers(table.attributes.get("index_1", []))
+                    raise ValueError(f"arc {describe(key)} appears twice")
                 values = [value * scale for value in numbers(table.attributes.get("values", []))]
+                index = numbers(table.attributes.get("index_1", []))
                 if not values:
-                    raise ValueError(f"arc {' '.join(filter(None, key))} has no values")
-                arcs[key] = (index, values)
-    return cell.args[0], {pin.args[0] for pin in pins}, arcs
+                    raise ValueError(f"arc {describe(key)} has no values")
+                if table.args and table.args[0] != "scalar":
+                    variable = templates.get(table.args[0], {}).get("variable_1", "")
+                    if variable != "total_output_net_capacitance" or "index_2" in table.attributes:
+                        raise ValueError(f"arc {describe(key)} has a table by {variable or 'an unknown variable'}, "
+                                         "which the check does not read")
+                    if len(index) != len(values):
+                        raise ValueError(f"arc {describe(key)} has {len(index)} loads and {len(values)} values")
+                    load = float(pin.attributes.get("capacitance", "nan"))
+                    if load != load:
+                        raise ValueError(f"output {pin.args[0]} has no capacitance")
+                    value = table_value(index, values, load)
+                elif len(values) == 1:
+                    value = values[0]
+                else:
+                    raise ValueError(f"arc {describe(key)} has {len(values)} values and no table")
+                arcs[key] = value
+    return cell.args[0], arcs
 
 
-def timed_pins(arcs):
-    return {key[0] for key in arcs} | {key[1] for key in arcs if key[1]}
+def table_value(index, values, load):
+    """Value at one load, interpolated or extrapolated along the nearest pair of points, as OpenSTA reads a table."""
+    if len(index) == 1:
+        return values[0]
+    low = min(max(bisect.bisect_right(index, load) - 1, 0), len(index) - 2)
+    fraction = (load - index[low]) / (index[low + 1] - index[low])
+    return values[low] + fraction * (values[low + 1] - values[low])
+
+
+def load_measured(path):
+    measured = {}
+    with open(path, newline="") as stream:
+        rows = csv.DictReader(stream)
+        if rows.fieldnames != ["pin", "related", "timing_type", "table", "bound", "value_ps"]:
+            raise ValueError(f"columns {rows.fieldnames} are not those of flow/handoff/port_timing.tcl")
+        for row in rows:
+            key = (row["pin"], row["related"], row["timing_type"], row["table"])
+            if (key, row["bound"]) in measured:
+                raise ValueError(f"{describe(key)} {row['bound']} measured twice")
+            measured[key, row["bound"]] = float(row["value_ps"])
+    if not measured:
+        raise ValueError("no measured arcs")
+    return measured
 
 
 def describe(key):
-    pin, related, arc_type, sense, table = key
+    pin, related, arc_type, table = key
     words = [pin]
     if related:
         words.append(f"from {related}")
@@ -168,65 +207,79 @@ def describe(key):
     return " ".join(words)
 
 
+# The bound of the measurement that each kind of arc stands for. A view has
+# one delay table an arc, which OpenSTA reads for both the latest and the
+# earliest arrival, and write_timing_model fills it with the latest.
+JUDGED = {
+    "min_clock_tree_path": "min",
+    "max_clock_tree_path": "max",
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view", help="timing view of the level")
-    parser.add_argument("flat", help="view written from the flat cluster")
+    parser.add_argument("measured", help="port timing of the level, from flow/handoff/port_timing.tcl")
+    parser.add_argument("--cell", required=True, help="cell that the view must describe")
     parser.add_argument("--label", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
     args = parser.parse_args()
 
     try:
-        view_cell, view_pins, view_arcs = load(args.view)
-        flat_cell, flat_pins, flat_arcs = load(args.flat)
+        view_cell, view_arcs = load_view(args.view)
+        measured = load_measured(args.measured)
     except (OSError, ValueError) as error:
-        print(f"{args.label}: FAIL (can't read a view: {error})")
+        print(f"{args.label}: FAIL (can't read an input: {error})")
         sys.exit(1)
 
     faults = []
-    if view_cell != flat_cell:
-        faults.append(f"the view is of {view_cell}, the flat cluster's of {flat_cell}")
-    # A pin without arcs, such as a supply pin that the netlist lacks, is
-    # left out of the comparison
-    for pin in sorted(view_pins ^ flat_pins):
-        if pin in timed_pins(view_arcs) | timed_pins(flat_arcs):
-            faults.append(f"pin {pin} is in only one of the views")
-        else:
-            print(f"  left out: pin {pin}, in one view only and without arcs")
-    for key in sorted(view_arcs.keys() - flat_arcs.keys()):
+    if view_cell != args.cell:
+        faults.append(f"the view is of {view_cell}, not {args.cell}")
+    measured_arcs = {key for key, bound in measured}
+    for key in sorted(view_arcs.keys() - measured_arcs):
         faults.append(f"arc {describe(key)} is in the view only")
-    for key in sorted(flat_arcs.keys() - view_arcs.keys()):
-        faults.append(f"arc {describe(key)} is in the flat cluster's view only")
+    for key in sorted(measured_arcs - view_arcs.keys()):
+        faults.append(f"arc {describe(key)} is measured but not in the view")
 
     # Largest difference by class of arc and by port
     largest = {}
     by_port = {}
+    earliest = {}
     over = []
     compared = 0
-    for key in sorted(view_arcs.keys() & flat_arcs.keys()):
-        (view_index, view_values), (flat_index, flat_values) = view_arcs[key], flat_arcs[key]
-        if view_index != flat_index or len(view_values) != len(flat_values):
-            faults.append(f"arc {describe(key)} has other load points in the two views")
+    for key in sorted(view_arcs.keys() & measured_arcs):
+        bound = JUDGED.get(key[2], "max")
+        if (key, bound) not in measured:
+            faults.append(f"arc {describe(key)} has no {bound} measurement")
             continue
-        for view_value, flat_value in zip(view_values, flat_values):
-            compared += 1
-            difference = abs(view_value - flat_value)
-            group = CLASSES.get(key[2], "other")
-            if group not in largest or difference > largest[group][0]:
-                largest[group] = (difference, key, view_value, flat_value)
-            port = re.sub(r"\[\d+\]$", "", key[0])
-            by_port[port] = max(by_port.get(port, 0.0), difference)
-            if difference > args.tolerance_ps:
-                over.append((difference, key, view_value, flat_value))
+        view_value, level_value = view_arcs[key], measured[key, bound]
+        compared += 1
+        difference = abs(view_value - level_value)
+        group = CLASSES.get(key[2], "other")
+        if group not in largest or difference > largest[group][0]:
+            largest[group] = (difference, key, view_value, level_value)
+        port = re.sub(r"\[\d+\]$", "", key[0])
+        by_port[port] = max(by_port.get(port, 0.0), difference)
+        if difference > args.tolerance_ps:
+            over.append((difference, key, view_value, level_value))
+        if (key, "min") in measured and bound == "max":
+            gap = view_value - measured[key, "min"]
+            if group not in earliest or gap > earliest[group][0]:
+                earliest[group] = (gap, key, view_value, measured[key, "min"])
 
     for group in sorted(largest):
-        difference, key, view_value, flat_value = largest[group]
+        difference, key, view_value, level_value = largest[group]
         print(f"  {group}: largest difference {difference:.2f} ps, {describe(key)} "
-              f"(view {view_value:.2f} ps, flat {flat_value:.2f} ps)")
+              f"(view {view_value:.2f} ps, level {level_value:.2f} ps)")
     print("  largest difference by port: " + ", ".join(f"{port} {by_port[port]:.2f} ps" for port in sorted(by_port)))
+    for group in sorted(earliest):
+        gap, key, view_value, level_value = earliest[group]
+        print(f"  {group}, earliest arrival, not judged since the view's one table an arc holds the latest: "
+              f"the view is up to {gap:.2f} ps later, {describe(key)} "
+              f"(view {view_value:.2f} ps, level's earliest {level_value:.2f} ps)")
     over.sort(key=lambda item: (-item[0], item[1]))
-    for difference, key, view_value, flat_value in over:
-        print(f"Over tolerance: {describe(key)}, view {view_value:.2f} ps, flat {flat_value:.2f} ps, "
+    for difference, key, view_value, level_value in over:
+        print(f"Over tolerance: {describe(key)}, view {view_value:.2f} ps, level {level_value:.2f} ps, "
               f"{difference:.2f} ps apart")
     for fault in faults:
         print(f"FAIL: {fault}")
@@ -237,7 +290,7 @@ def main():
     worst = max(largest.values(), key=lambda item: item[0])
     verdict = "FAIL" if over or faults else "PASS"
     print(f"{args.label}: {verdict} (largest difference {worst[0]:.2f} ps at {describe(worst[1])}, "
-          f"{len(over)} of {compared} values over {args.tolerance_ps:g} ps, "
+          f"{len(over)} of {compared} arcs over {args.tolerance_ps:g} ps, "
           f"{len(faults)} structural differences)")
     sys.exit(0 if verdict == "PASS" else 1)
 
