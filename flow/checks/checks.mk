@@ -258,6 +258,18 @@ $(OWN_DIR)/flat_endpoints_%.txt: $(FLAT_LIBS_SS) $(FLAT_LIBS_FF) $(TILE_CHECK_SP
 	  || { tail -5 $(OWN_LOGS)/flat_endpoints_$*.log; echo "FAILED: flat endpoints $*"; exit 1; }
 	@grep -E '^flat endpoints' $(OWN_LOGS)/flat_endpoints_$*.log
 
+# Paths from tile outputs in the flat cluster, for the table beside sign-off's
+# slack (flow/checks/tile_output_table.py)
+.PHONY: flat-tile-outputs
+flat-tile-outputs: $(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat_tile_outputs_$(corner).txt)
+
+$(OWN_DIR)/flat_tile_outputs_%.txt: $(FLAT_LIBS_SS) $(FLAT_LIBS_FF) $(TILE_CHECK_SPEF) $(TOP_CHECK_SPEF) FORCE
+	@mkdir -p $(OWN_LOGS)
+	@$(call flat_env,$*,$(TOP_CHECK_SPEF),constraints/cesme_stc_func.sdc,$(FLAT_CLOCKS)) TILE=$(TILE) FLAT_REPORT=$@ \
+	  $(STA_RUN) flow/checks/flat_tile_outputs.tcl > $(OWN_LOGS)/flat_tile_outputs_$*.log 2>&1 \
+	  || { tail -5 $(OWN_LOGS)/flat_tile_outputs_$*.log; echo "FAILED: flat tile outputs $*"; exit 1; }
+	@grep -E '^flat tile outputs' $(OWN_LOGS)/flat_tile_outputs_$*.log
+
 # Clock insertion and skew, in functional mode with propagated clocks
 CLOCK_ENV = CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
   CLOCK_MAX_ADJACENT_PS=$(CLOCK_MAX_ADJACENT_PS) CLOCK_TO_TILES_BUDGET_PS=$(CLOCK_TO_TILES_BUDGET_PS) \
