@@ -57,6 +57,64 @@ early-tile: $(TILE_DIR)/4_1_global_place.odb
 early-top: $(TOP_DIR)/1_synth.v tile-views
 	$(SIGNOFF) run signoff/cesme_stc.toml --early $< -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/cesme_stc_early
 
+# Sign-off's DRC on every window of the top
+# A run of sign-off's DRC checks a draw of the die's windows, and --seed
+# draws others. drc-seeds plans seeds whose draws together cover the die,
+# from the top's signal wires. drc-windows runs DRC_SEEDS side by side, each
+# with DRC_JOBS cores into a folder of its own, and then tables the windows
+# that the runs' clips show were checked. DRC_EXTRA_RUNS adds runs made
+# before, as LABEL=FOLDER, and DRC_HAVE names their seeds for the plan.
+# DRC_AT_ONCE runs go side by side, DRC_SCRIPT_JOBS processes plan and table.
+# One run with 3 cores (seed 1 on the layout of run top-11) held up to 2.4 GB
+# and took 125 CPU minutes, 44 minutes on a loaded machine.
+DRC_RUNS_DIR ?= $(CHECK_DIR)/drc_runs
+DRC_SEEDS ?=
+DRC_JOBS ?= 3
+DRC_AT_ONCE ?= 4
+DRC_EXTRA_RUNS ?=
+DRC_HAVE ?=
+DRC_SEARCH ?= 200000
+DRC_SCRIPT_JOBS ?= 3
+DRC_WINDOWS_TABLE ?= runs/drc_windows.txt
+DRC_TOP_DEF ?= $(TOP_DIR)/6_final.def
+DRC_WINDOWS = $(PYTHON) flow/checks/drc_windows.py --def $(DRC_TOP_DEF) --jobs $(DRC_SCRIPT_JOBS)
+drc_runs = $(DRC_EXTRA_RUNS) $(foreach seed,$(1),seed$(seed)=$(DRC_RUNS_DIR)/seed$(seed))
+
+# The plan puts the seed that alone draws the most windows last, so the
+# bad-input run drops that one
+DRC_BAD_DROP ?= $(lastword $(DRC_SEEDS))
+
+.PHONY: drc-seeds drc-seed-runs drc-windows check-drc-windows check-drc-windows-bad
+
+drc-seeds:
+	@mkdir -p $(CHECK_DIR)
+	$(OPENROAD_PYTHON) flow/checks/drc_seeds.py $(TOP_CHECK_DB) --design cesme_stc --seeds $(DRC_SEARCH) \
+	  --jobs $(DRC_SCRIPT_JOBS) $(if $(DRC_HAVE),--have $(DRC_HAVE)) --out $(CHECK_DIR)/drc_seeds.txt
+
+# A run's log sits beside its folder, since a run empties its folder first
+drc-seed-runs:
+	@test -n "$(DRC_SEEDS)" || { echo "FAIL: give DRC_SEEDS, as make drc-seeds prints them"; exit 1; }
+	@mkdir -p $(DRC_RUNS_DIR)
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_AT_ONCE) -I SEED sh -c \
+	  '$(SIGNOFF) run signoff/cesme_stc.toml --only drc -j $(DRC_JOBS) --seed SEED --out $(DRC_RUNS_DIR)/seedSEED \
+	  > $(DRC_RUNS_DIR)/seedSEED.log 2>&1; status=$$?; \
+	  echo "seed SEED: $$(grep -h "^SIGNOFF" $(DRC_RUNS_DIR)/seedSEED.log || echo "no verdict, exit $$status")"; exit $$status'
+
+# The table reads each run's report, so a failed run fails it too
+drc-windows:
+	-$(MAKE) --no-print-directory drc-seed-runs
+	$(MAKE) --no-print-directory check-drc-windows
+
+check-drc-windows:
+	$(call own_check,drc windows,$(OWN_LOGS)/drc_windows.log,\
+	  $(DRC_WINDOWS) $(call drc_runs,$(DRC_SEEDS)) --out $(DRC_WINDOWS_TABLE))
+
+# The coverage check must fail when one run is left out
+check-drc-windows-bad:
+	@echo "drc windows: leaving out seed $(DRC_BAD_DROP)"
+	$(call own_check_bad,drc windows,$(OWN_LOGS)/drc_windows_bad.log,\
+	  $(DRC_WINDOWS) $(call drc_runs,$(filter-out $(DRC_BAD_DROP),$(DRC_SEEDS))),windows not reached)
+
 
 # Own checks (block kept by the cluster checks, up to the end of this file)
 # The cluster targets that sign-off does not measure: flat timing, clock
