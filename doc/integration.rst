@@ -8,13 +8,11 @@ of results a cycle. This document gives what the engineer who places the
 macro between them needs: pins, supplies, clock, port budgets, reset, scan and
 configuration, and the figures measured on the layout.
 
-Every figure below is from the final databases of run top-11 (top level) and
-run tile-4 (tile), unless it names another run. Top-11 keeps the placement,
-clock tree and wires of run top-10 and differs from it in one cell, the top's
-reset register ``reset_reg`` behind the synchronizer, which its last stage
-changed from SLVT to LVT for hold. The extracted parasitics of the two runs
-differ only in that cell's type. Figures that name top-10 were measured on
-top-10's databases. `Renewing the figures`_ gives the make target for each.
+Every figure below is from the final databases of run top-12 (top level) and
+run tile-5 (tile), unless it names another run. Tile-5 is the layout of run
+tile-4 with timing views written without the tile's own port load, and
+top-12 was built on those views. `Renewing the figures`_ gives the make
+target for each.
 
 Outline and pins
 ----------------
@@ -25,7 +23,7 @@ pin is on the east or west edge. Signals are routed up to M7 inside the
 macro, and M8 and M9 carry only supply.
 
 Positions are pin centres along the edge (x, in um) as printed by
-``make handoff-pin-table`` from the routed top of run top-11.
+``make handoff-pin-table`` from the routed top of run top-12.
 
 =================  =========  ====  =====  =====  ==================
 pins               direction  bits  edge   layer  position (um)
@@ -87,7 +85,7 @@ VDD and VSS each have 14 vertical M9 straps, 1.6 um wide, at a pitch of
 43.2 um, from y = 1.071 um to 117.480 um (VDD) and 117.459 um (VSS). Their
 centres are at x = 13.328 + 43.2n um for VDD and
 x = 9.728 + 43.2n um for VSS, n = 0 to 13 (``make handoff-pin-table``,
-run top-11).
+run top-12).
 
 The chip feeds each strap from its supply bumps. The static drop of the
 top level was measured with one feed point on every strap at two heights,
@@ -113,14 +111,14 @@ The 3% limit on static drop per rail is shared out as 1% inside the tile and
 corner with the activity of the testbench's workload run.
 
 =====  ================  =================  ==========================
-rail   tile (tile-4)     top (top-11)       sum of the two
+rail   tile (tile-5)     top (top-12)       sum of the two
 =====  ================  =================  ==========================
-VDD    0.40% (2.78 mV)   1.11% (7.76 mV)    1.51%
+VDD    0.40% (2.78 mV)   1.11% (7.79 mV)    1.51%
 VSS    0.43% (2.99 mV)   1.16% (8.11 mV)    1.59%
 =====  ================  =================  ==========================
 
 The cluster draws 92.5 mW on that workload at TT, 5.07 mW of it in each
-tile (sign-off of top-11 and tile-4).
+tile (sign-off of top-12 and tile-5).
 
 Clock
 -----
@@ -132,7 +130,7 @@ asynchronous crossing but ``rst_n``.
 
 The insertion delay was measured on the flat cluster, with the tile netlist
 and its extracted parasitics in all 16 tiles, by ``make check-clock-tree-SS``
-and ``make check-clock-tree-FF`` on the databases of runs top-11 and tile-4.
+and ``make check-clock-tree-FF`` on the databases of runs top-12 and tile-5.
 It covers all 29,187 flops (26,704 in the tiles, 2,483 in the top's strips).
 "Late" is the arrival with the 5% late derate, as the 595 ps limit is
 checked. "Midway" is halfway between the early and the late arrival, as
@@ -141,29 +139,52 @@ skew and the port budgets are counted.
 =================================================  ========  ========
 figure (ps, from the edge at the ``clk`` pin)      SS        FF
 =================================================  ========  ========
-insertion, late: least                             414.7     259.7
-insertion, late: mean                              442.8     284.4
-insertion, late: most (limit 595)                  466.4     304.0
-insertion, midway: least                           385.9     243.0
-insertion, midway: mean                            411.8     265.6
-insertion, midway: most                            433.4     283.7
-skew, midway (limit 100)                           47.6      40.8
-top level's own flops, midway: mean                413.2     259.8
-clock pin to the tile clock pins, most             307.6     202.5
-adjacent tiles' clock pins apart (limit 15)        12.2      6.2
+insertion, late: least                             404.8     256.0
+insertion, late: mean                              432.8     280.2
+insertion, late: most (limit 595)                  459.4     299.9
+insertion, midway: least                           377.7     239.0
+insertion, midway: mean                            402.3     261.5
+insertion, midway: most                            426.9     279.7
+skew, midway (limit 100)                           49.2      40.7
+top level's own flops, midway: mean                407.9     256.8
+clock pin to the tile clock pins, most             296.3     197.2
+adjacent tiles' clock pins apart (limit 15)        13.3      6.5
 =================================================  ========  ========
 
-The earliest flop is in the ingress (``u_ingress.gen_slice[0].skew_data[4]_reg``)
-and the latest in tile 11's horizontal filter
-(``gen_tile[11].u_tile/u_horizontal_filter.u_dot_product.pair_flags[1]_reg``),
-at both corners.
+At SS the earliest flop is in tile 13's ring node
+(``gen_tile[13].u_tile/u_ring_node.address[3]_reg``) and the latest in the
+ingress (``u_ingress.gen_slice[5].pixel_valid_reg``). At FF the earliest is in
+the ingress (``u_ingress.gen_slice[7].skew_data[59]_reg``) and the latest in
+tile 4's horizontal filter
+(``gen_tile[4].u_tile/u_horizontal_filter.u_dot_product.pair_flags[1]_reg``).
+
+The top's timing views (``views/cesme_stc_ss.lib`` and ``_ff.lib``) are
+written from the flat cluster, with the tile's hand-off netlist and
+parasitics in all 16 tiles, one corner a session (``make handoff``), so
+their clock tree path attributes count the tiles' own insertion. They are
+timed without derates, as a view must be, so they lie between the early and
+late figures above. ``make check-handoff-liberty`` measures the same
+attributes on the flat cluster by path reports, and the two agree within
+0.001 ps (top-12).
+
+============================================  ====================  ====================
+clock tree path (ps, from the ``clk`` pin)    view, SS              view, FF
+============================================  ====================  ====================
+least, rising and falling edge                360.4 and 380.7       229.6 and 240.7
+most, rising and falling edge                 427.0 and 449.9       280.7 and 298.1
+============================================  ====================  ====================
+
+For comparison, the flat cluster with derates reads 377.7 to 426.9 ps midway
+at SS and 239.0 to 279.7 ps at FF, and 459.4 ps and 299.9 ps at the latest.
+Views written from the top's own database, as before release 1.0.1, left the
+tiles' insertion out (280.9 ps at most at SS).
 
 The port budgets count from the top level's own mean (see `Port budgets`_),
 so the chip's clock tree should clock the line store's and the next stage's
-registers at this interface 413.2 ps after the edge at the ``clk`` pin at SS
-and 259.8 ps after it at FF. The strips' registers are clocked late enough
+registers at this interface 407.9 ps after the edge at the ``clk`` pin at SS
+and 256.8 ps after it at FF. The strips' registers are clocked late enough
 that this mean and the mean over every flop of the cluster agree. The latter
-is 1.4 ps earlier at SS and 5.8 ps later at FF.
+is 5.6 ps earlier at SS and 4.7 ps later at FF.
 
 Port budgets
 ------------
@@ -197,26 +218,29 @@ The budgets count from the mean clock arrival at the top level's own
 registers, midway between early and late, at each corner. Sign-off computes
 that mean with the tiles as their Liberty views and makes the register nearest
 to it the reference pin of every input and output delay. In the sign-off of
-top-11 the mean was 413.2 ps at SS,
-314.9 ps at TT and 259.8 ps at FF after the edge at the ``clk`` pin, and the
-flat session above reads the same 413.2 ps and 259.8 ps on top-11. At SS, for
+top-12 the mean was 407.9 ps at SS,
+311.1 ps at TT and 256.8 ps at FF after the edge at the ``clk`` pin, and the
+flat session above reads the same 407.9 ps and 256.8 ps on top-12. At SS, for
 example, a pixel bit is timed as reaching its pin 355 ps after the reference
-register's clock, which is about 413.2 + 355 = 768.2 ps after the edge at the
+register's clock, which is about 407.9 + 355 = 762.9 ps after the edge at the
 ``clk`` pin, midway between early and late. The line store meets that when its
 launching register is clocked with the top level's mean and its
 clock-to-output and wire fit in 355 ps. The registers at the ports lie within
-14.9 ps of the mean at SS and 7.6 ps at FF (sign-off limit 44.45 ps, top-10).
+19.0 ps of the mean at SS and 13.8 ps at FF (sign-off limit 44.45 ps, top-12).
 
 Flat timing counts the same budgets from the mean over every flop of the
-cluster. In functional mode the flat cluster meets setup at SS by +24.9 ps,
-on ``m_axis_tready`` into the enable of the output stage's clock gate copy
-``u_output_stage.u_output_gate.u_icg_copy1``, and hold at FF by +4.6 ps, on a
-tile's own scan path (top-11, ``make check-flat-timing``).
+cluster. In functional mode the flat cluster meets setup at SS by +30.0 ps,
+inside the tiles' vertical filter multipliers, and hold at FF by +4.6 ps, on
+a tile's own scan path (top-12, ``make check-flat-timing``). The worst port
+path, ``m_axis_tready`` into the enable of the output stage's clock gate
+copy, reads +43.9 ps of setup at SS flat.
 
-Sign-off of top-11 reads a worst setup slack of +23.0 ps, on that same
+Sign-off of top-12 reads a worst setup slack of +39.8 ps, on that same
 ``m_axis_tready`` path in functional mode at SS, and a worst hold slack of
-+5.9 ps, on ``rst_n`` into ``reset_reg`` through the test-mode bypass in
-scan shift at FF. The worst functional hold is +9.3 ps at FF.
++6.2 ps at FF in both modes, on the scan path from
+``u_ingress.gen_slice[1].skew_valid_reg`` into ``tile_stall[1]_reg``.
+``rst_n`` into ``reset_reg`` through the test-mode bypass in scan shift reads
++18.1 ps at FF.
 
 Reset
 -----
@@ -241,7 +265,7 @@ every register to its reset value. The stages behind the synchronizer, the
 minimum length and the reason for it are in the specification, under Reset
 pipeline. The testbench's reset run (``+test=reset``) applies resets of
 exactly 4 edges in mid-traffic, falling at several points within a cycle,
-and passed in the sign-off of top-11, on the RTL and on the final netlist.
+and passed in the sign-off of top-12, on the RTL and on the final netlist.
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
 internal reset directly.
 
@@ -259,10 +283,10 @@ chain       flops of                    flops  scan_out    scan_in x (um)  scan_
 ==========  ==========================  =====  ==========  ==============  ===============
 ``2k``      tile ``k``                  835    inverted    see below       see below
 ``2k+1``    tile ``k``                  834    true        see below       see below
-32          top, east half              586    true        295.980         297.420
-33          top, east half              587    inverted    295.692         297.708
-34          top, west half              653    inverted    295.404         297.996
-35          top, west half              654    true        295.116         298.284
+32          top, east half              587    inverted    295.980         297.420
+33          top, east half              588    true        295.692         297.708
+34          top, west half              652    true        295.404         297.996
+35          top, west half              653    inverted    295.116         298.284
 ==========  ==========================  =====  ==========  ==============  ===============
 
 Tile ``k``'s pair of scan pins sits above the tile's column. For the north
@@ -280,12 +304,12 @@ at the centre of the south strip. Chains 32 and 33 cover the east half of
 the strips and chains 34 and 35 the west half.
 
 The chain lengths are those of the stitch listings of both levels (runs
-tile-4 and top-11), 29,184 scan flops in all. The longest chain needs 835
+tile-5 and top-12), 29,184 scan flops in all. The longest chain needs 835
 shift cycles, 8.35 us at 100 MHz. ``make check-scan-flat`` on the routed
-netlists of tile-4 and top-11 shifted 64 bits through every one of the 36
+netlists of tile-5 and top-12 shifted 64 bits through every one of the 36
 chains, with the tile netlist in every tile, and gave the same lengths and
-the polarities above. Sign-off of top-11 timed the shift mode with a setup
-slack of +7,318 ps at SS and a hold slack of +5.9 ps at FF.
+the polarities above. Sign-off of top-12 timed the shift mode with a setup
+slack of +7,312 ps at SS and a hold slack of +6.2 ps at FF.
 
 Straps and configuration
 ------------------------
@@ -324,7 +348,7 @@ Known risks
 The specification names four known risks (Known risks). The table gives the
 worst slack of each risk's own path classes in the flat cluster, in
 functional mode, from the run record Flat timing by path class
-(``make check-flat-classes``, runs top-11 and tile-4, release build), with
+(``make check-flat-classes``, runs top-12 and tile-5), with
 the other figures measured on it.
 
 .. list-table::
@@ -336,61 +360,67 @@ the other figures measured on it.
      - measured (ps)
      - other figures, run and target
    * - The stall net reaching every tile in one cycle across the full width
-     - stall distribution (374 paths)
-     - setup +124.5 at SS and +261.7 at FF, hold +62.1 at SS and +25.3 at FF
+     - stall distribution (369 paths)
+     - setup +132.6 at SS and +262.7 at FF, hold +58.3 at SS and +23.3 at FF
      - Each tile's ``stall_in`` is on a net of its own: no top-level net
-       joins two tiles but the 1,312 planned links (top-11,
+       joins two tiles but the 1,312 planned links (top-12,
        ``make check-links``). The ready input's own path, class south
-       ports, has the cluster's worst setup, +24.9 ps at SS (top-11).
+       ports, reads +43.9 ps of setup at SS (top-12).
    * - Hold on the neighbour links, given differing tile clock latencies
      - neighbour links (1,624 paths), ring turns east and west (116 and 21)
-     - hold +52.9 at FF and +119.3 at SS on the links, +90.9 and +74.3 at
-       FF on the ring turns, setup +481.3 at SS on the links
-     - Adjacent tiles' clock pins are 12.2 ps apart at SS and 6.2 ps at FF,
-       limit 15 ps (top-11 and tile-4, ``make check-clock-tree-SS`` and
+     - hold +48.8 at FF and +114.8 at SS on the links, +93.9 and +82.3 at
+       FF on the ring turns, setup +477.7 at SS on the links
+     - Adjacent tiles' clock pins are 13.3 ps apart at SS and 6.5 ps at FF,
+       limit 15 ps (top-12 and tile-5, ``make check-clock-tree-SS`` and
        ``-FF``).
    * - The 960-bit bus feeding through the north row
      - north ports (993 paths), ingress (976), pixel feedthrough (488)
-     - setup +29.4, +386.9 and +504.8 at SS, hold +19.6, +18.0 and +73.7
+     - setup +105.7, +458.3 and +506.1 at SS, hold +14.0, +26.5 and +77.0
        at FF, in that order
      - All 1,312 links, the 488 pixel feedthrough bits among them, stay in
        their channels. The longest is 1.30 times its channel width (limit
-       1.5), and every pair of pins is straight across, 0 um apart (top-11,
+       1.5), and every pair of pins is straight across, 0 um apart (top-12,
        ``make check-links``, ``make check-pins``).
    * - The multiplier stages on the Vt mix
      - multiplier stages (9,184 paths)
      - setup +30.0 at SS and +412.3 at FF, hold +47.1 at SS and +17.1 at FF
      - The multipliers' cells are 3.24% SLVT (4,576 of 141,328 in the 16
-       tiles). SLVT is 3.86% of the tile's cells, 0.08% of the top's and
-       3.62% of the flat cluster's, limit 25% (tile-4 and top-11,
+       tiles). SLVT is 3.86% of the tile's cells, 0.07% of the top's and
+       3.61% of the flat cluster's, limit 25% (tile-5 and top-12,
        ``make check-slvt``).
 
 Open items
 ----------
 
-- The tile's Liberty views count the 4 fF load that the tile's constraints
-  put on its outputs in every clock-to-output arc, about 10 ps at SS. The
-  top's sign-off, which times the tiles by these views, is therefore
-  pessimistic for setup and optimistic for hold by that much on paths from
-  tile outputs. Flat timing reads the tile netlist and parasitics and is not
-  affected. Setting the load to 0 after the port constraints did not take it
-  off, and neither the views nor the top were rebuilt.
-- The top's Liberty views (``cesme_stc_ss.lib`` and ``cesme_stc_ff.lib``)
-  agree with the flat cluster within 0.00 ps on every stream port and on
-  ``rst_n``. Their clock tree path attributes leave out the tiles'
-  insertion, 280.9 ps in the view against 433.7 ps flat at SS and 200.3 ps
-  against 301.9 ps at FF. The scan ports' arcs differ by up to 30.3 ps
-  (``scan_in``) and 14.4 ps (``scan_en``) at SS, and 21.5 ps and 8.2 ps at
-  FF. ``make check-handoff-liberty-SS`` and ``-FF`` fail on these values
-  (top-11). The integrator must take the insertion from `Clock`_, not from
-  the views.
+- A Liberty view has one delay table an arc, and ``write_timing_model``
+  fills it with the latest clock to output, so the views give the same
+  clock to output for setup and for hold. The levels' own earliest clock to
+  output is earlier, by up to 22.0 ps at SS and 10.6 ps at FF on the tile's
+  outputs (``bwd_halo_out``), and by up to 41.4 ps at SS and 27.7 ps at FF
+  on the macro's (``m_axis_tlast``), as ``make check-handoff-liberty`` lists
+  them on top-12 and tile-5. On the tile's ``bwd_halo_out[13]`` the same register launches both, and the gap
+  comes from OpenSTA's early analysis, which takes the low end of each pin's
+  capacitance range in the cell library. Hold read from the views on paths
+  that start at these outputs is optimistic by up to these figures. The
+  check lists the gaps and does not judge them. Views for the early
+  analysis alone were not written.
+- The top's sign-off, which times the tiles by their views, reads the paths
+  that start at a tile output 6 to 18 ps (median) better than flat timing,
+  at SS for setup and at FF for hold (``runs/top_views.rst``). Besides the
+  clock to output above, the view's arcs stand for a lumped load where the
+  tile's port buffer drives a long strip net, and its setup and hold arcs
+  are checks, which sign-off does not derate. Flat timing reads the tile
+  netlist and parasitics and is the check of these paths. Their least
+  margin there is +25.4 ps of hold at FF and +451.3 ps of setup at SS.
 - The top's DRC in sign-off runs on 144 of the die's 720 windows a run, as
-  the command chooses. Top-11's DRC ran with the default draw and with two
-  more seeds, and the three runs together checked about 261 of the 720
-  windows (``runs/drc_windows.txt``). The other windows were not checked.
-- The repair stage routes the clock nets again, and that route moves hold
-  by up to 8.1 ps from the stage's own timing (top-10). The last stage, which
-  times the extracted wires and swaps cells on them, covers that movement.
+  the command chooses. On top-12 the default draw and 8 further seeds
+  checked 542 of the 720 windows, with no marker outside the stock classes
+  (``runs/drc_windows.txt``). The other 178 windows were not checked.
+- The repair stage routes every signal net again, and that route moves hold
+  by -6.9 to +9.1 ps from the stage's own timing (top-12). Keeping the wires
+  of the nets it does not change did not reduce that (``runs/top_views.rst``).
+  The last stage, which times the extracted wires and swaps cells on them,
+  covers that movement.
 
 Renewing the figures
 --------------------
@@ -415,6 +445,10 @@ scan chain lengths and polarity                    ``make check-scan-flat SCAN_T
 flat setup and hold                                ``make check-flat-timing``
 flat slack by path class, the known risks          ``make check-flat-classes``, then ``make flat-class-table``
 SLVT share, links, pin alignment                   ``make check-slvt``, ``make check-links``, ``make check-pins``
-top's Liberty views against the flat cluster       ``make check-handoff-liberty-SS``, then
-                                                   ``make check-handoff-liberty-FF``
+paths from tile outputs, sign-off beside flat      ``make flat-tile-outputs``, then ``flow/checks/tile_output_table.py``
+                                                   with sign-off's ``sta.tsv`` of func at SS and FF
+Liberty views of both levels against their own     ``make check-handoff-liberty-SS``, then
+timing, clock tree path attributes                 ``make check-handoff-liberty-FF``, and
+                                                   ``make check-handoff-liberty-bad`` to see the check
+                                                   fail on bad inputs
 =================================================  ===================================================================

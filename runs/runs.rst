@@ -74,6 +74,17 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,878.2
      - 13,269 and 13,237 fill
      - :doc:`tile_route`
+   * - tile-5
+     - stc_tile
+     - tile-4's layout (DEF and netlist equal), views without the tile's port load, sign-off PASS
+     - +13.8
+     - 0
+     - +4.6 at FF
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,878.2
+     - 13,269 and 13,237 fill
+     - :doc:`top_views`
    * - top-2
      - cesme_stc
      - routed, extracted, GDS
@@ -184,3 +195,14 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,855.9
      - 14,571 and 47,701 fill
      - :doc:`top_closure`
+   * - top-12
+     - cesme_stc
+     - from the floorplan on tile-5's views; release build, sign-off PASS under the release bars
+     - +39.8
+     - 0
+     - +6.2 at FF (scan path into ``tile_stall[1]_reg``)
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,858.0
+     - 14,629 and 46,700 fill
+     - :doc:`top_views`

@@ -27,7 +27,16 @@ hold WNS at FF in shift, final         +7.8       +10.1
 =====================================  =========  =========
 
 The last stage (threshold voltage swaps on the extracted wires) swapped no
-cell in top-12, since every slack was above its margins.
+cell in top-12, since every slack was above its margins. Its endpoint slack
+(``reports/6_final_endpoints.txt``) and sign-off's own (``sta.tsv``) agree
+within 0.4 ps on the 2,979 hold endpoints at FF, in both modes, and within
+1.9 ps on the 36 setup endpoints at SS, so the +6.2 ps of hold at FF is
+well above the correlation error left between the two.
+
+Sign-off with ``--record`` gave SIGNOFF PASS at both levels: the top with
+setup +39.8 ps (``m_axis_tready`` into the output gate's enable at SS) and
+hold +6.2 ps at FF (the scan path into ``tile_stall[1]_reg``, both modes),
+and the tile as tile-4.
 
 Paths from tile outputs
 -----------------------
