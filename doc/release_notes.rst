@@ -3,8 +3,9 @@ Cesme-STC 1.0.1 release notes
 
 Release 1.0.1 is the 16-tile cluster as an ASAP7 hard macro at 1.125 GHz,
 built from the RTL frozen in commit ``1a6801a``. It keeps release 1.0's RTL,
-outline and pins, and gives the integrating engineer timing views that match
-the layout, a top signed off on them, and sign-off's DRC on further windows
+outline and pins, and gives the integrating engineer tile views without the
+tile's own port load, top views written from the flat cluster, a top built
+and signed off on the new tile views, and sign-off's DRC on further windows
 of the die. The release build is a fresh clone of commit ``65e245d``, built from an
 empty build folder with ``make all`` and judged by ``make signoff`` with
 ``SIGNOFF_FLAGS=--release`` at commit ``5ef3a35``, which adds only the
@@ -86,7 +87,7 @@ Left open
 ---------
 
 The README's Open items list what this release leaves open, each with the
-run that shows it: the 178 DRC windows of the die that no run reached, the gap between sign-off and flat timing on
+run that shows it: the 42 DRC windows of the die that no run reached, the gap between sign-off and flat timing on
 paths from tile outputs, the views' single clock-to-output table, the hold
 movement of the repair stage's route, two weaknesses of the planted faults,
 and the missing metal fill.

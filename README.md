@@ -21,12 +21,13 @@ Open items.
 ## Targets and results
 
 Figures are from runs tile-5 and top-12. Sign-off figures are from
-`runs/signoff.csv`, written by `signoff run --record` at commit `5ef3a35`,
-and cluster figures from the own checks on the same databases. The release
-build (a fresh clone of commit `65e245d` built from an empty build folder
-with `make all`, then `make signoff SIGNOFF_FLAGS=--release` at commit
-`5ef3a35`, which adds only the record) gave the same layout (equal DEF and netlists) and
-the verdicts in `doc/release_notes.rst`. Slack is at SS with 5% derates and
+`runs/signoff.csv`, written by `signoff run --record` on the build of
+commit `65e245d` and committed in `5ef3a35`, and cluster figures from the
+own checks on the same databases. The release build (a fresh clone of
+commit `65e245d` built from an empty build folder with `make all`, then
+`make signoff SIGNOFF_FLAGS=--release` at commit `5ef3a35`, which adds only
+the record) gave the same layout (equal DEF and netlists), every figure
+above, and the verdicts in `doc/release_notes.rst`. Slack is at SS with 5% derates and
 27 ps setup uncertainty, hold at FF with 10 ps.
 
 | target | limit | measured | run |
@@ -60,7 +61,7 @@ the verdicts in `doc/release_notes.rst`. Slack is at SS with 5% derates and
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
 | hand-off views | equal to a fresh build | 5 of 5 top views, 7 of 7 tile views | sign-off, `rebuilt` |
 | Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc within 0.001 ps at SS and FF, both levels | top-12, tile-5, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | 542 of 720 windows checked by 9 runs (the default draw and 8 further seeds), no marker outside the stock classes; 178 not reached | top-12, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| DRC windows of the top | every window checked once | 678 of 720 windows checked by 16 runs (the default draw and 15 further seeds), no marker outside the stock classes; 42 not reached | top-12, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -170,12 +171,12 @@ For the first three, the only trace is in `m_axis_tdata` while
   not taken into the flow. The last stage times the final wires, and it and
   sign-off agree within 1 ps.
 - Sign-off's DRC draws 144 of the die's 720 windows a run. On top-12 the
-  default draw (the record run) and 8 further seeds, chosen by
-  `make drc-seeds` to draw the windows left out, checked 542 of the 720
+  default draw (the record run) and 15 further seeds, chosen by
+  `make drc-seeds` to draw the windows left out, checked 678 of the 720
   windows, each with no marker outside the stock classes. The other
-  178, listed in `runs/drc_windows.txt`, were not checked, because the
+  42, listed in `runs/drc_windows.txt`, were not checked, because the
   runs planned for them had not finished (a run took 47 to 105 minutes on
-  3 cores). Those seeds are 197780 25483 129888 106976 193606 169045 2927 79120 120247 191209 8239 21001.
+  3 cores). Those seeds are 79120 120247 191209 8239 21001.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
   TLAST beat in the second skid entry. The fault that freezes the stall on
