@@ -412,10 +412,6 @@ Open items
   are checks, which sign-off does not derate. Flat timing reads the tile
   netlist and parasitics and is the check of these paths. Their least
   margin there is +25.4 ps of hold at FF and +451.3 ps of setup at SS.
-- The top's DRC in sign-off runs on 144 of the die's 720 windows a run, as
-  the command chooses. On top-12 the default draw and 15 further seeds
-  checked 678 of the 720 windows, with no marker outside the stock classes
-  (``runs/drc_windows.txt``). The other 42 windows were not checked.
 - The repair stage routes every signal net again, and that route moves hold
   by -6.9 to +9.1 ps from the stage's own timing (top-12). Keeping the wires
   of the nets it does not change did not reduce that (``runs/top_views.rst``).

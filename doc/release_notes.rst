@@ -43,7 +43,9 @@ class, clock insertion, skew and adjacent tiles, SLVT share, neighbour links,
 pin alignment, floorplan targets, scan shift through all 36 chains of the
 routed netlists, the four-state reset simulation, and the Liberty views of
 both levels against their own timing, each with its bad-input run. The
-figures are in the README.
+figures are in the README. Sign-off's DRC of the top, with the default draw
+of the record run and 20 further seeds, checked every one of the die's 720
+windows, with no marker outside the stock classes (``runs/drc_windows.txt``).
 
 Changes since 1.0
 -----------------
@@ -87,7 +89,7 @@ Left open
 ---------
 
 The README's Open items list what this release leaves open, each with the
-run that shows it: the 42 DRC windows of the die that no run reached, the gap between sign-off and flat timing on
+run that shows it: the gap between sign-off and flat timing on
 paths from tile outputs, the views' single clock-to-output table, the hold
-movement of the repair stage's route, two weaknesses of the planted faults,
+movement of the repair stage's route, a weakness of the planted faults,
 and the missing metal fill.

@@ -61,7 +61,7 @@ above, and the verdicts in `doc/release_notes.rst`. Slack is at SS with 5% derat
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
 | hand-off views | equal to a fresh build | 5 of 5 top views, 7 of 7 tile views | sign-off, `rebuilt` |
 | Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc within 0.001 ps at SS and FF, both levels | top-12, tile-5, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | 678 of 720 windows checked by 16 runs (the default draw and 15 further seeds), no marker outside the stock classes; 42 not reached | top-12, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| DRC windows of the top | every window checked once | every one of the 720 windows checked by 21 runs (the default draw and 20 further seeds), no marker outside the stock classes | top-12, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -170,13 +170,6 @@ For the first three, the only trace is in `m_axis_tdata` while
   changes and their coupling to the spine (`runs/top_views.rst`). It was
   not taken into the flow. The last stage times the final wires, and it and
   sign-off agree within 1 ps.
-- Sign-off's DRC draws 144 of the die's 720 windows a run. On top-12 the
-  default draw (the record run) and 15 further seeds, chosen by
-  `make drc-seeds` to draw the windows left out, checked 678 of the 720
-  windows, each with no marker outside the stock classes. The other
-  42, listed in `runs/drc_windows.txt`, were not checked, because the
-  runs planned for them had not finished (a run took 47 to 105 minutes on
-  3 cores). Those seeds are 79120 120247 191209 8239 21001.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
   TLAST beat in the second skid entry. The fault that freezes the stall on
