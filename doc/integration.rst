@@ -186,6 +186,61 @@ and 256.8 ps after it at FF. The strips' registers are clocked late enough
 that this mean and the mean over every flop of the cluster agree. The latter
 is 5.6 ps earlier at SS and 4.7 ps later at FF.
 
+Timing views
+------------
+
+Each level comes with two Liberty views a corner, one for the late analysis
+and one for the early analysis. The late view (``views/cesme_stc_ff.lib``)
+holds the latest clock to output and input to output of every pin, as
+``write_timing_model`` writes them. The early view
+(``views/cesme_stc_ff_early.lib``) holds the earliest, and both of its clock
+tree path attributes hold the earliest insertion. Setup and hold arcs, pin
+capacitances and output transitions are the same in both. The macro has the
+pair at SS and FF, the tile (``views/stc_tile_ss.lib`` and
+``views/stc_tile_ss_early.lib``, and so on) at SS, TT and FF.
+
+A hold check reads the early view. In OpenSTA the two are a max and a min
+library of the same cell, ``cesme_stc`` in the libraries ``cesme_stc_ff`` and
+``cesme_stc_ff_early``::
+
+   read_liberty -max views/cesme_stc_ff.lib
+   read_liberty -min views/cesme_stc_ff_early.lib
+
+A timer that takes a pair of libraries for the late and early analysis takes
+them the same way. With the late view alone, hold on the paths that start at
+the macro's outputs is optimistic by the gap between the two. The table gives
+that gap for every arc that differs, measured on the final databases of runs
+top-12 and tile-5.
+
+======  ======  =========================================  ===============
+level   corner  clock to output, earliest before latest    input to output
+======  ======  =========================================  ===============
+tile    SS      14.5 to 22.0 ps (``bwd_halo_out[13]``)     none
+tile    FF      7.6 to 10.6 ps (``bwd_halo_out[4]``)       none
+macro   SS      21.8 to 41.4 ps (``m_axis_tlast``)         18.9 to 35.7 ps
+macro   FF      11.3 to 27.7 ps (``m_axis_tlast``)         9.0 to 17.3 ps
+======  ======  =========================================  ===============
+
+The pin named is the one with the largest gap. On the tile's
+``bwd_halo_out[13]`` the same register launches both, and the gap comes from
+OpenSTA's early analysis, which takes the low end of each pin's capacitance
+range in the cell library. The macro's input-to-output arcs are the paths
+from ``rst_n`` and ``test_mode`` to ``s_axis_tready``, ``m_axis_tvalid`` and
+``m_axis_tlast``. The early view's clock tree paths are the late view's least
+values above (360.4 and 380.7 ps at SS, 229.6 and 240.7 ps at FF).
+
+``write_timing_model`` has no early mode. ``make handoff`` therefore writes
+the late view again in a session of its own for each level and corner,
+reads there the earliest and latest arrival of every arc, and moves each
+delay table of the late view by their difference. It stops unless that late
+view equals the one handed off, so the two always pair. ``make
+check-handoff-liberty`` compares each early view at SS and FF with the
+earliest arrivals of OpenSTA's path reports on the level itself, as it does
+the late view with the latest, within the same tolerances of 2.5 ps (tile)
+and 5 ps (macro). On top-12 and tile-5 all 1,058 arcs of the tile and all
+4,490 of the macro agree within 0.001 ps, at both corners. The TT views are
+not compared.
+
 Port budgets
 ------------
 
@@ -392,22 +447,19 @@ the other figures measured on it.
 Open items
 ----------
 
-- A Liberty view has one delay table an arc, and ``write_timing_model``
-  fills it with the latest clock to output, so the views give the same
-  clock to output for setup and for hold. The levels' own earliest clock to
-  output is earlier, by up to 22.0 ps at SS and 10.6 ps at FF on the tile's
-  outputs (``bwd_halo_out``), and by up to 41.4 ps at SS and 27.7 ps at FF
-  on the macro's (``m_axis_tlast``), as ``make check-handoff-liberty`` lists
-  them on top-12 and tile-5. On the tile's ``bwd_halo_out[13]`` the same register launches both, and the gap
-  comes from OpenSTA's early analysis, which takes the low end of each pin's
-  capacitance range in the cell library. Hold read from the views on paths
-  that start at these outputs is optimistic by up to these figures. The
-  check lists the gaps and does not judge them. Views for the early
-  analysis alone were not written.
+- The early views keep the late views' pin capacitances and output
+  transitions, which OpenSTA times at the upper end of each cell pin's
+  capacitance range, and each of their delay tables keeps the late table's
+  slope over load. The early values are a little smaller. The output slews
+  differ by up to 0.14 ps on the tile and 0.58 ps on the macro at FF, and a
+  port buffer's input reads 0.44 fF early against 0.58 fF late. The check
+  reads each table at the level's own port load only.
 - The top's sign-off, which times the tiles by their views, reads the paths
   that start at a tile output 6 to 18 ps (median) better than flat timing,
-  at SS for setup and at FF for hold (``runs/top_views.rst``). Besides the
-  clock to output above, the view's arcs stand for a lumped load where the
+  at SS for setup and at FF for hold (``runs/top_views.rst``). Its
+  configuration takes one tile view a corner, the late one, so its hold on
+  these paths leaves out the tile's earlier clock to output (up to 10.6 ps
+  at FF, see `Timing views`_). Besides that, the view's arcs stand for a lumped load where the
   tile's port buffer drives a long strip net, and its setup and hold arcs
   are checks, which sign-off does not derate. Flat timing reads the tile
   netlist and parasitics and is the check of these paths. Their least
@@ -443,8 +495,8 @@ flat slack by path class, the known risks          ``make check-flat-classes``, 
 SLVT share, links, pin alignment                   ``make check-slvt``, ``make check-links``, ``make check-pins``
 paths from tile outputs, sign-off beside flat      ``make flat-tile-outputs``, then ``flow/checks/tile_output_table.py``
                                                    with sign-off's ``sta.tsv`` of func at SS and FF
-Liberty views of both levels against their own     ``make check-handoff-liberty-SS``, then
-timing, clock tree path attributes                 ``make check-handoff-liberty-FF``, and
-                                                   ``make check-handoff-liberty-bad`` to see the check
+late and early Liberty views of both levels        ``make check-handoff-liberty-SS``, then
+against their own timing, clock tree path          ``make check-handoff-liberty-FF``, and
+attributes, gaps between earliest and latest       ``make check-handoff-liberty-bad`` to see the check
                                                    fail on bad inputs
 =================================================  ===================================================================

@@ -146,6 +146,14 @@ committed = "views/cesme_stc_ff.lib"
 built = "build/handoff/cesme_stc_ff.lib"
 
 [[rebuilt]]
+committed = "views/cesme_stc_ss_early.lib"
+built = "build/handoff/cesme_stc_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/cesme_stc_ff_early.lib"
+built = "build/handoff/cesme_stc_ff_early.lib"
+
+[[rebuilt]]
 committed = "views/cesme_stc_func.sdc"
 built = "build/handoff/cesme_stc_func.sdc"
 

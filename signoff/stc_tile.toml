@@ -141,6 +141,18 @@ committed = "views/stc_tile_ff.lib"
 built = "build/handoff/stc_tile_ff.lib"
 
 [[rebuilt]]
+committed = "views/stc_tile_ss_early.lib"
+built = "build/handoff/stc_tile_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/stc_tile_tt_early.lib"
+built = "build/handoff/stc_tile_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/stc_tile_ff_early.lib"
+built = "build/handoff/stc_tile_ff_early.lib"
+
+[[rebuilt]]
 committed = "views/stc_tile_func.sdc"
 built = "build/handoff/stc_tile_func.sdc"
 

@@ -49,9 +49,9 @@ handoff_file = $(HANDOFF_HEADER) $(3) $(1) "$(2)" && rm -f $(1).tmp
 made_by = Written by $(1) (make handoff) from $(2)
 
 HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_DIR)/$(TILE),.gds .lef .v _lvs.v _func.sdc _shift.sdc _ss.spef _ff.spef \
-  _ss.lib _tt.lib _ff.lib _pin_plan.csv)
+  _ss.lib _tt.lib _ff.lib _ss_early.lib _tt_early.lib _ff_early.lib _pin_plan.csv)
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_DIR)/cesme_stc,.gds .lef .v _lvs.v _func.sdc _shift.sdc _ss.spef _ff.spef \
-  _ss.lib _ff.lib)
+  _ss.lib _ff.lib _ss_early.lib _ff_early.lib)
 HANDOFF_FLAT_FILES := $(addprefix $(HANDOFF_DIR)/flat/,$(notdir $(HANDOFF_FLAT_REPORTS)))
 
 .PHONY: handoff handoff-tile handoff-top handoff-commit
@@ -190,6 +190,55 @@ $(HANDOFF_DIR)/cesme_stc_ss.lib $(HANDOFF_DIR)/cesme_stc_ff.lib &: $(HANDOFF_STA
 	$(call handoff_top_lib,SS,ss)
 	$(call handoff_top_lib,FF,ff)
 
+# Early timing views, one level and corner a session
+# write_timing_model fills every delay table with the latest arrival. The
+# early view moves each clock-to-output and input-to-output table to the
+# level's earliest arrival (flow/handoff/early_model.tcl), and both its clock
+# tree paths hold the earliest insertion. Its setup and hold arcs are those of
+# the late view, so a timer that takes a check from either view of the pair
+# reads the same one. The session writes the late view again with the
+# level's own script, and early_view.py stops unless that equals the hand-off
+# late view, so the two views always pair.
+HANDOFF_EARLY_DIR = $(HANDOFF_DIR)/early
+HANDOFF_EARLY_SCRIPTS := flow/handoff/early_model.tcl flow/handoff/early_view.py flow/handoff/header.py
+
+$(HANDOFF_STAMPS)/$(TILE)_early.stamp: FORCE | $(HANDOFF_TILE_TARGET)
+	@$(STAMP) $@ --files $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_VIEW_SDC) $(TILE_SDC_COMMON) \
+	  flow/tile/timing_model.tcl flow/common/liberty.tcl flow/common/design_setup.tcl $(HANDOFF_EARLY_SCRIPTS) \
+	  --env $(TILE_VIEW_ENV)
+
+$(HANDOFF_STAMPS)/cesme_stc_early.stamp: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_FLAT_SPEF) FORCE
+	@$(STAMP) $@ --files $(HANDOFF_FLAT_INPUTS) $(HANDOFF_FLAT_SPEF) $(TOP_VIEW_SDC) flow/handoff/flat_model.tcl \
+	  flow/checks/flat_load.tcl $(HANDOFF_EARLY_SCRIPTS) --env LIBS_SS LIBS_FF NUM_TILES
+
+# Session environment of each level: lower-case corner
+handoff_early_env_$(TILE) = EARLY_VIEW_SCRIPT=flow/tile/timing_model.tcl \
+  VIEW_FILE=$(HANDOFF_EARLY_DIR)/$(TILE)_$(1)_late.lib CORNER=$(TILE_CORNER_$(1))
+handoff_early_env_cesme_stc = $(call handoff_flat_env,$(TILE_CORNER_$(1)),$(1)) \
+  EARLY_VIEW_SCRIPT=flow/handoff/flat_model.tcl FLAT_VIEW=$(HANDOFF_EARLY_DIR)/cesme_stc_$(1)_late.lib
+handoff_early_tool_$(TILE) = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+handoff_early_tool_cesme_stc = $(HANDOFF_STA)
+
+# Early view: level, lower-case corner, text that names its source
+define handoff_early_rule
+$$(HANDOFF_DIR)/$(1)_$(2)_early.lib: $$(HANDOFF_STAMPS)/$(1)_early.stamp $$(HANDOFF_DIR)/$(1)_$(2).lib
+	@mkdir -p $$(HANDOFF_EARLY_DIR) $$(HANDOFF_LOGS)
+	@echo "$$(firstword $$(handoff_early_tool_$(1))) flow/handoff/early_model.tcl ($(1) $$(TILE_CORNER_$(2)))"
+	@$$(call handoff_early_env_$(1),$(2)) EARLY_TIMING_FILE=$$(HANDOFF_EARLY_DIR)/$(1)_$(2)_timing.csv \
+	  EARLY_LATE_LIBRARY=$(1)_$(2) EARLY_CELL=$(1) $$(handoff_early_tool_$(1)) flow/handoff/early_model.tcl \
+	  > $$(HANDOFF_LOGS)/$(1)_$(2)_early.log 2>&1 \
+	  || { tail -5 $$(HANDOFF_LOGS)/$(1)_$(2)_early.log; \
+	       echo "FAILED: flow/handoff/early_model.tcl, see $$(HANDOFF_LOGS)/$(1)_$(2)_early.log"; exit 1; }
+	@$$(PYTHON) flow/handoff/early_view.py $$(HANDOFF_EARLY_DIR)/$(1)_$(2)_late.lib \
+	  $$(HANDOFF_EARLY_DIR)/$(1)_$(2)_timing.csv --library $(1)_$(2)_early --handoff-late $$(HANDOFF_DIR)/$(1)_$(2).lib \
+	  --out $$(HANDOFF_EARLY_DIR)/$(1)_$(2)_early.lib
+	@$$(call handoff_file,$$@,$(1) timing view at $$(TILE_CORNER_$(2)) for the early analysis. \
+	  $$(call made_by,flow/handoff/early_model.tcl and early_view.py,$(3)),$$(HANDOFF_EARLY_DIR)/$(1)_$(2)_early.lib)
+endef
+$(foreach corner,ss tt ff,$(eval $(call handoff_early_rule,$(TILE),$(corner),$(TILE_DIR)/6_final.odb)))
+$(foreach corner,ss ff,$(eval $(call handoff_early_rule,cesme_stc,$(corner),the flat cluster of the hand-off netlists \
+  and their SPEF with $(TOP_VIEW_SDC))))
+
 # Flat cluster reports
 # Every named report must be there: a missing one stops the hand-off.
 $(HANDOFF_STAMPS)/flat_reports.stamp: FORCE
@@ -210,8 +259,9 @@ $(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOF
 # The reviewable views are committed as the build writes them, and sign-off's
 # rebuilt check compares the two. Netlists, GDS and SPEF stay in the build,
 # and the manifest gives their sizes and hashes.
-HANDOFF_VIEWS := $(TILE).lef $(TILE)_ss.lib $(TILE)_tt.lib $(TILE)_ff.lib $(TILE)_func.sdc $(TILE)_shift.sdc \
-  cesme_stc.lef cesme_stc_ss.lib cesme_stc_ff.lib cesme_stc_func.sdc cesme_stc_shift.sdc
+HANDOFF_VIEWS := $(TILE).lef $(TILE)_ss.lib $(TILE)_tt.lib $(TILE)_ff.lib $(TILE)_ss_early.lib $(TILE)_tt_early.lib \
+  $(TILE)_ff_early.lib $(TILE)_func.sdc $(TILE)_shift.sdc cesme_stc.lef cesme_stc_ss.lib cesme_stc_ff.lib \
+  cesme_stc_ss_early.lib cesme_stc_ff_early.lib cesme_stc_func.sdc cesme_stc_shift.sdc
 
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(TILE)_pin_plan.csv
 	@mkdir -p views
@@ -228,9 +278,9 @@ handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(T
 # the ideal input slew (flow/handoff/port_timing.tcl): the tile alone from its
 # hand-off netlist and parasitics, the top as the flat cluster. Every
 # clock-to-output, input-to-output, setup and hold arc and the clock tree
-# paths must lie within the level's tolerance. The view's one table an arc
-# holds the latest clock to output, so the earliest is listed beside it and
-# not judged.
+# paths must lie within the level's tolerance. The late view's delays are
+# judged against the latest arrival and the early view's against the
+# earliest, and both views' setup and hold arcs against the same checks.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/checks
 HANDOFF_COMPARE = $(PYTHON) flow/handoff/liberty_compare.py
 
@@ -244,7 +294,8 @@ HANDOFF_LIBERTY_TOLERANCE_PS ?= 5
 HANDOFF_TILE_LIBERTY_TOLERANCE_PS ?= 2.5
 
 .PHONY: check-handoff-liberty check-handoff-liberty-SS check-handoff-liberty-FF check-handoff-liberty-bad \
-  check-handoff-liberty-tile-bad check-handoff-liberty-top-bad check-handoff-pin-plan-bad
+  check-handoff-liberty-tile-bad check-handoff-liberty-top-bad check-handoff-liberty-tile-early-bad \
+  check-handoff-liberty-top-early-bad check-handoff-pin-plan-bad
 
 check-handoff-liberty: check-handoff-liberty-SS check-handoff-liberty-FF
 
@@ -279,11 +330,17 @@ $(eval $(call handoff_port_timing_rule,cesme_stc,FF,ff,TOP))
 
 # View check: level, corner, lower-case corner, label of the level, tolerance
 handoff_liberty_check = $(HANDOFF_COMPARE) $(HANDOFF_DIR)/$(1)_$(3).lib $(HANDOFF_CHECK_DIR)/$(1)_port_timing_$(3).csv \
-  --cell $(1) --tolerance-ps $(5) --label "$(4) view against its own timing $(2)"
+  --cell $(1) --library $(1)_$(3) --tolerance-ps $(5) --label "$(4) view against its own timing $(2)"
+
+# Early view check: the same, on a given view file
+handoff_early_check = $(HANDOFF_COMPARE) $(6) $(HANDOFF_CHECK_DIR)/$(1)_port_timing_$(3).csv --cell $(1) \
+  --library $(1)_$(3)_early --arrival earliest --tolerance-ps $(5) --label "$(4) early view against its own timing $(2)"
 
 define handoff_liberty_rule
-.PHONY: check-handoff-liberty-tile-$(1) check-handoff-liberty-top-$(1)
-check-handoff-liberty-$(1): check-handoff-liberty-tile-$(1) check-handoff-liberty-top-$(1)
+.PHONY: check-handoff-liberty-tile-$(1) check-handoff-liberty-top-$(1) check-handoff-liberty-tile-early-$(1) \
+  check-handoff-liberty-top-early-$(1)
+check-handoff-liberty-$(1): check-handoff-liberty-tile-$(1) check-handoff-liberty-top-$(1) \
+  check-handoff-liberty-tile-early-$(1) check-handoff-liberty-top-early-$(1)
 
 check-handoff-liberty-tile-$(1): $$(HANDOFF_DIR)/$$(TILE)_$(2).lib $$(HANDOFF_CHECK_DIR)/$$(TILE)_port_timing_$(2).csv
 	$$(call own_check,tile view against its own timing $(1),$$(HANDOFF_CHECK_DIR)/liberty_$$(TILE)_$(2).log,\
@@ -292,6 +349,14 @@ check-handoff-liberty-tile-$(1): $$(HANDOFF_DIR)/$$(TILE)_$(2).lib $$(HANDOFF_CH
 check-handoff-liberty-top-$(1): $$(HANDOFF_DIR)/cesme_stc_$(2).lib $$(HANDOFF_CHECK_DIR)/cesme_stc_port_timing_$(2).csv
 	$$(call own_check,top view against its own timing $(1),$$(HANDOFF_CHECK_DIR)/liberty_cesme_stc_$(2).log,\
 	  $$(call handoff_liberty_check,cesme_stc,$(1),$(2),top,$$(HANDOFF_LIBERTY_TOLERANCE_PS)))
+
+check-handoff-liberty-tile-early-$(1): $$(HANDOFF_DIR)/$$(TILE)_$(2)_early.lib $$(HANDOFF_CHECK_DIR)/$$(TILE)_port_timing_$(2).csv
+	$$(call own_check,tile early view against its own timing $(1),$$(HANDOFF_CHECK_DIR)/liberty_$$(TILE)_$(2)_early.log,\
+	  $$(call handoff_early_check,$$(TILE),$(1),$(2),tile,$$(HANDOFF_TILE_LIBERTY_TOLERANCE_PS),$$<))
+
+check-handoff-liberty-top-early-$(1): $$(HANDOFF_DIR)/cesme_stc_$(2)_early.lib $$(HANDOFF_CHECK_DIR)/cesme_stc_port_timing_$(2).csv
+	$$(call own_check,top early view against its own timing $(1),$$(HANDOFF_CHECK_DIR)/liberty_cesme_stc_$(2)_early.log,\
+	  $$(call handoff_early_check,cesme_stc,$(1),$(2),top,$$(HANDOFF_LIBERTY_TOLERANCE_PS),$$<))
 endef
 $(eval $(call handoff_liberty_rule,SS,ss))
 $(eval $(call handoff_liberty_rule,FF,ff))
@@ -306,7 +371,8 @@ HANDOFF_TILE_BAD_ARC := pix_in[0] from clk hold_rising rise_constraint
 HANDOFF_TILE_LOADED_ARC := pix_ft_out[0] from clk rising_edge cell_rise
 HANDOFF_TILE_LOADED_SDC := tests/cases/stc_tile_views_loaded.sdc
 
-check-handoff-liberty-bad: check-handoff-liberty-top-bad check-handoff-liberty-tile-bad
+check-handoff-liberty-bad: check-handoff-liberty-top-bad check-handoff-liberty-tile-bad \
+  check-handoff-liberty-top-early-bad check-handoff-liberty-tile-early-bad
 
 check-handoff-liberty-top-bad: $(HANDOFF_DIR)/cesme_stc_ss.lib $(HANDOFF_CHECK_DIR)/cesme_stc_port_timing_ss.csv
 	@$(PYTHON) tests/cases/shift_liberty_arc.py $< $(HANDOFF_CHECK_DIR)/bad_cesme_stc_ss.lib 'm_axis_tdata[0]' \
@@ -323,9 +389,35 @@ check-handoff-liberty-tile-bad: $(HANDOFF_DIR)/$(TILE)_ss.lib $(HANDOFF_CHECK_DI
 	$(call own_check_bad,tile view against its own timing SS,$(HANDOFF_CHECK_DIR)/liberty_$(TILE)_loaded_bad.log,\
 	  $(call handoff_bad_check,$(TILE),bad_$(TILE)_loaded_ss.lib,tile,$(HANDOFF_TILE_LIBERTY_TOLERANCE_PS)),Over tolerance: $(HANDOFF_TILE_LOADED_ARC))
 
+# Each early view check must fail on an early view with one clock-to-output
+# arc 10 ps late, which would hide 10 ps of hold, and on the late view of
+# the same corner offered as the early one under the early view's name. That
+# one must fail on the clock-to-output arcs as a class.
+HANDOFF_EARLY_BAD_SHIFT_PS := 10
+HANDOFF_LATE_AS_EARLY_FAULT := Over tolerance in clock to output:
+
+# Early bad inputs at FF: level, label of the level, tolerance, pin shifted
+define handoff_early_bad_rule
+check-handoff-liberty-$(2)-early-bad: $$(HANDOFF_DIR)/$(1)_ff_early.lib $$(HANDOFF_DIR)/$(1)_ff.lib \
+    $$(HANDOFF_CHECK_DIR)/$(1)_port_timing_ff.csv
+	@$$(PYTHON) tests/cases/shift_liberty_arc.py $$< $$(HANDOFF_CHECK_DIR)/bad_$(1)_ff_early.lib '$(4)' \
+	  rising_edge cell_rise $$(HANDOFF_EARLY_BAD_SHIFT_PS)
+	$$(call own_check_bad,$(2) early view against its own timing FF,$$(HANDOFF_CHECK_DIR)/liberty_$(1)_early_bad.log,\
+	  $$(call handoff_early_check,$(1),FF,ff,$(2),$(3),$$(HANDOFF_CHECK_DIR)/bad_$(1)_ff_early.lib),Over tolerance: $(4) \
+	  from clk rising_edge cell_rise)
+	@sed 's/^library ($(1)_ff) {$$$$/library ($(1)_ff_early) {/' $$(HANDOFF_DIR)/$(1)_ff.lib \
+	  > $$(HANDOFF_CHECK_DIR)/bad_$(1)_late_as_early.lib
+	@grep -q '^library ($(1)_ff_early) {' $$(HANDOFF_CHECK_DIR)/bad_$(1)_late_as_early.lib \
+	  || { echo "FAIL: no library header to rename in $$(HANDOFF_DIR)/$(1)_ff.lib"; exit 1; }
+	$$(call own_check_bad,$(2) early view against its own timing FF,$$(HANDOFF_CHECK_DIR)/liberty_$(1)_late_as_early_bad.log,\
+	  $$(call handoff_early_check,$(1),FF,ff,$(2),$(3),$$(HANDOFF_CHECK_DIR)/bad_$(1)_late_as_early.lib),$$(HANDOFF_LATE_AS_EARLY_FAULT))
+endef
+$(eval $(call handoff_early_bad_rule,cesme_stc,top,$(HANDOFF_LIBERTY_TOLERANCE_PS),m_axis_tdata[0]))
+$(eval $(call handoff_early_bad_rule,$(TILE),tile,$(HANDOFF_TILE_LIBERTY_TOLERANCE_PS),pix_ft_out[0]))
+
 # Bad view check at SS: level, bad view, label of the level, tolerance
 handoff_bad_check = $(HANDOFF_COMPARE) $(HANDOFF_CHECK_DIR)/$(2) $(HANDOFF_CHECK_DIR)/$(1)_port_timing_ss.csv --cell $(1) \
-  --tolerance-ps $(4) --label "$(3) view against its own timing SS"
+  --library $(1)_ss --tolerance-ps $(4) --label "$(3) view against its own timing SS"
 
 # Tile view at SS written as make tile-views writes it, but with the output
 # loads in its constraints

@@ -20,6 +20,7 @@ CLASSES = {
     "max_clock_tree_path": "clock insertion",
 }
 TIME_UNITS_PS = {"1ps": 1.0, "1ns": 1000.0}
+MOVED = ("rising_edge", "falling_edge", "combinational")
 
 TOKEN = re.compile(r'\s*(?:("(?:[^"\\]|\\.)*")|([^\s(){}:;,"]+)|(.))', re.S)
 
@@ -121,7 +122,7 @@ def numbers(args):
 
 
 def load_view(path):
-    """Arcs of a one-cell view, in ps, with the load that each table is read at."""
+    """Library and cell name, and the arcs of a one-cell view in ps, with the load that each table is read at."""
     with open(path) as stream:
         library = parse(stream.read())
     unit = library.attributes.get("time_unit", "").strip()
@@ -170,7 +171,7 @@ def load_view(path):
                 else:
                     raise ValueError(f"arc {describe(key)} has {len(values)} values and no table")
                 arcs[key] = value
-    return cell.args[0], arcs
+    return library.args[0] if library.args else "", cell.args[0], arcs
 
 
 def table_value(index, values, load):
@@ -208,11 +209,22 @@ def describe(key):
 
 
 # The bound of the measurement that each kind of arc stands for. A view has
-# one delay table an arc, which OpenSTA reads for both the latest and the
-# earliest arrival, and write_timing_model fills it with the latest.
+# one delay table an arc, and the late view holds the latest arrival in it,
+# the early view the earliest. Setup and hold arcs are the same in both, so a
+# pair of views gives one check whichever view a timer takes it from.
+# The early view's clock tree paths both hold the earliest insertion.
 JUDGED = {
-    "min_clock_tree_path": "min",
-    "max_clock_tree_path": "max",
+    "latest": {
+        "min_clock_tree_path": ("min_clock_tree_path", "min"),
+        "max_clock_tree_path": ("max_clock_tree_path", "max"),
+    },
+    "earliest": {
+        "rising_edge": ("rising_edge", "min"),
+        "falling_edge": ("falling_edge", "min"),
+        "combinational": ("combinational", "min"),
+        "min_clock_tree_path": ("min_clock_tree_path", "min"),
+        "max_clock_tree_path": ("min_clock_tree_path", "min"),
+    },
 }
 
 
@@ -221,12 +233,15 @@ def main():
     parser.add_argument("view", help="timing view of the level")
     parser.add_argument("measured", help="port timing of the level, from flow/handoff/port_timing.tcl")
     parser.add_argument("--cell", required=True, help="cell that the view must describe")
+    parser.add_argument("--library", required=True, help="library name that the view must have")
+    parser.add_argument("--arrival", choices=sorted(JUDGED), default="latest",
+                        help="arrival that the view's delay tables hold")
     parser.add_argument("--label", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
     args = parser.parse_args()
 
     try:
-        view_cell, view_arcs = load_view(args.view)
+        view_library, view_cell, view_arcs = load_view(args.view)
         measured = load_measured(args.measured)
     except (OSError, ValueError) as error:
         print(f"{args.label}: FAIL (can't read an input: {error})")
@@ -235,6 +250,8 @@ def main():
     faults = []
     if view_cell != args.cell:
         faults.append(f"the view is of {view_cell}, not {args.cell}")
+    if view_library != args.library:
+        faults.append(f"the view's library is {view_library}, not {args.library}")
     measured_arcs = {key for key, bound in measured}
     for key in sorted(view_arcs.keys() - measured_arcs):
         faults.append(f"arc {describe(key)} is in the view only")
@@ -244,15 +261,16 @@ def main():
     # Largest difference by class of arc and by port
     largest = {}
     by_port = {}
-    earliest = {}
+    other_bound = {}
     over = []
     compared = 0
     for key in sorted(view_arcs.keys() & measured_arcs):
-        bound = JUDGED.get(key[2], "max")
-        if (key, bound) not in measured:
+        measured_type, bound = JUDGED[args.arrival].get(key[2], (key[2], "max"))
+        measured_key = (key[0], key[1], measured_type, key[3])
+        if (measured_key, bound) not in measured:
             faults.append(f"arc {describe(key)} has no {bound} measurement")
             continue
-        view_value, level_value = view_arcs[key], measured[key, bound]
+        view_value, level_value = view_arcs[key], measured[measured_key, bound]
         compared += 1
         difference = abs(view_value - level_value)
         group = CLASSES.get(key[2], "other")
@@ -262,21 +280,32 @@ def main():
         by_port[port] = max(by_port.get(port, 0.0), difference)
         if difference > args.tolerance_ps:
             over.append((difference, key, view_value, level_value))
-        if (key, "min") in measured and bound == "max":
-            gap = view_value - measured[key, "min"]
-            if group not in earliest or gap > earliest[group][0]:
-                earliest[group] = (gap, key, view_value, measured[key, "min"])
+        # Gap to the arrival that the other view holds
+        other = {"max": "min", "min": "max"}[bound]
+        if key[2] in MOVED and (key, other) in measured:
+            gap = abs(view_value - measured[key, other])
+            if group not in other_bound or gap > other_bound[group][0]:
+                other_bound[group] = (gap, key, view_value, measured[key, other])
 
     for group in sorted(largest):
         difference, key, view_value, level_value = largest[group]
         print(f"  {group}: largest difference {difference:.2f} ps, {describe(key)} "
               f"(view {view_value:.2f} ps, level {level_value:.2f} ps)")
     print("  largest difference by port: " + ", ".join(f"{port} {by_port[port]:.2f} ps" for port in sorted(by_port)))
-    for group in sorted(earliest):
-        gap, key, view_value, level_value = earliest[group]
-        print(f"  {group}, earliest arrival, not judged since the view's one table an arc holds the latest: "
-              f"the view is up to {gap:.2f} ps later, {describe(key)} "
-              f"(view {view_value:.2f} ps, level's earliest {level_value:.2f} ps)")
+    other_name, other_view, side = {"latest": ("earliest", "early", "before"),
+                                    "earliest": ("latest", "late", "after")}[args.arrival]
+    for group in sorted(other_bound):
+        gap, key, view_value, level_value = other_bound[group]
+        print(f"  {group}, {other_name} arrival, which the {other_view} view holds: up to {gap:.2f} ps {side} "
+              f"this view, {describe(key)} (view {view_value:.2f} ps, level's {other_name} {level_value:.2f} ps)")
+    counts = {}
+    for key in view_arcs.keys() & measured_arcs:
+        counts.setdefault(CLASSES.get(key[2], "other"), [0, 0])[1] += 1
+    for difference, key, view_value, level_value in over:
+        counts[CLASSES.get(key[2], "other")][0] += 1
+    for group in sorted(counts):
+        if counts[group][0]:
+            print(f"Over tolerance in {group}: {counts[group][0]} of {counts[group][1]} arcs")
     over.sort(key=lambda item: (-item[0], item[1]))
     for difference, key, view_value, level_value in over:
         print(f"Over tolerance: {describe(key)}, view {view_value:.2f} ps, level {level_value:.2f} ps, "

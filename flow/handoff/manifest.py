@@ -17,6 +17,8 @@ CONTENTS = [
     (r"(\w+)\.gds", "{0} layout as signed off, with filler, decap and tap cells and no metal fill"),
     (r"(\w+)\.lef", "{0} abstract: signal and supply pins, obstructions on every layer it uses"),
     (r"(\w+)_(ss|tt|ff)\.lib", "{0} timing view at {1}"),
+    (r"(\w+)_(ss|tt|ff)_early\.lib", "{0} timing view at {1} for the early analysis: earliest clock to output, "
+                                    "input to output and clock insertion"),
     (r"(\w+)_lvs\.v", "{0} netlist for LVS, with supply pins and physical cells"),
     (r"(\w+)\.v", "{0} logical netlist, without physical cells or supply pins"),
     (r"(\w+)_(func|shift)\.sdc", "{0} constraints of {1} mode, standalone"),

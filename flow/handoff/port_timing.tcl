@@ -176,18 +176,20 @@ foreach port $data_inputs {
         set constraint($key) $value
       }
     }
-    # Input to output: the latest arrival of each output edge, over both
-    # input edges
+    # Input to output: the latest and the earliest arrival of each output
+    # edge, over both input edges
     if {[llength $outputs]} {
       set outputs [lsort -unique $outputs]
       foreach output_rf {rise fall} {
-        foreach path_end [find_timing_paths -${input_rf}_from $port -${output_rf}_to $outputs -path_delay max \
-                            -group_path_count 10000000 -endpoint_path_count 1] {
-          if {![$path_end is_output_delay]} continue
-          set key [get_full_name [$path_end pin]],$output_rf
-          set value [data_delay $path_end]
-          if {![info exists through($key)] || $value > $through($key)} {
-            set through($key) $value
+        foreach bound {max min} {
+          foreach path_end [find_timing_paths -${input_rf}_from $port -${output_rf}_to $outputs -path_delay $bound \
+                              -group_path_count 10000000 -endpoint_path_count 1] {
+            if {![$path_end is_output_delay]} continue
+            set key [get_full_name [$path_end pin]],$output_rf,$bound
+            set value [data_delay $path_end]
+            if {![info exists through($key)] || ($bound eq "max" ? $value > $through($key) : $value < $through($key))} {
+              set through($key) $value
+            }
           }
         }
       }
@@ -198,8 +200,8 @@ foreach port $data_inputs {
     record $name $clock_port $type $constraint_of($input_rf) max $constraint($key)
   }
   foreach key [lsort [array names through]] {
-    lassign [split $key ,] output output_rf
-    record $output $name combinational $table_of($output_rf) max $through($key)
+    lassign [split $key ,] output output_rf bound
+    record $output $name combinational $table_of($output_rf) $bound $through($key)
   }
   incr input_count
 }
