@@ -394,3 +394,68 @@ check-pins-bad:
 	@mkdir -p $(OWN_DIR)
 	$(OPENROAD_PYTHON) tests/cases/break_links.py pins $(TOP_CHECK_DB) $(OWN_DIR)/bad_pins.odb
 	$(call own_check_bad,pin alignment,$(OWN_LOGS)/pin_alignment_bad.log,$(PIN_CHECK) $(OWN_DIR)/bad_pins.odb,$(BAD_PIN_FAULT))
+
+# Workload power by group, unit and idle clocking
+# Each level is priced in its own session on its routed database, with the
+# workload's activity, port drivers and loads, and the TT parasitics from
+# that level's sign-off run. The table then holds the sums to sign-off's
+# figures. The what-ifs swap cells in memory and ignore timing.
+POWER_DIR ?= $(OWN_DIR)/power
+POWER_LOGS = $(POWER_DIR)/logs
+POWER_SIGNOFF_DIR ?= build/signoff
+POWER_TOLERANCE_PCT ?= 1
+POWER_TILE_ACTIVITY ?= $(POWER_SIGNOFF_DIR)/$(TILE)/activity/activity.tcl
+POWER_TOP_ACTIVITY ?= $(POWER_SIGNOFF_DIR)/cesme_stc/activity/activity.tcl
+POWER_TILE_REPORT ?= $(POWER_SIGNOFF_DIR)/$(TILE)/report.json
+POWER_TOP_REPORT ?= $(POWER_SIGNOFF_DIR)/cesme_stc/report.json
+POWER_WHATIFS_TILE ?= {flops_rvt {* SDFH*_L {_L$$} _R}} {clock_tree_lvt {clock_* *_SL {_SL$$} _L}} \
+  {clock_leaf_bufx6f {clock_leaf* BUFx12f_* {^BUFx12f} BUFx6f}} {hold_hb1 {hold* BUFx2_* {^BUFx2} HB1xp67}} \
+  {all_lvt_rvt {* *_L {_L$$} _R}} {all_rvt {* *_L {_L$$} _R} {* *_SL {_SL$$} _R}} \
+  {flops_clock_hold {* SDFH*_L {_L$$} _R} {clock_* *_SL {_SL$$} _L} {clock_leaf* BUFx12f_* {^BUFx12f} BUFx6f} \
+  {hold* BUFx2_* {^BUFx2} HB1xp67}}
+POWER_WHATIFS_TOP ?= {flops_rvt {* SDFH*_L {_L$$} _R}} {clock_tree_rvt {clock_* *_L {_L$$} _R}} \
+  {strip_leaf_bufx4 {clock_strip_leaf* BUFx8_* {^BUFx8} BUFx4}} {hold_hb1 {hold* BUFx2_* {^BUFx2} HB1xp67}} \
+  {all_lvt_rvt {* *_L {_L$$} _R}} {flops_clock_hold {* SDFH*_L {_L$$} _R} {clock_* *_L {_L$$} _R} \
+  {clock_strip_leaf* BUFx8_* {^BUFx8} BUFx4} {hold* BUFx2_* {^BUFx2} HB1xp67}}
+
+# Level: design, block Liberty, block cells, database, activity, what-ifs, output folder
+power_rows = env POWER_DESIGN=$(1) POWER_LIBS="$(LIBS_TT)" POWER_BLOCK_LIBS="$(2)" POWER_BLOCKS="$(3)" \
+  POWER_DB=$(4) POWER_SPEF=$(POWER_SIGNOFF_DIR)/$(1)/parasitics/TT.spef \
+  POWER_PORTS=$(POWER_SIGNOFF_DIR)/$(1)/power/ports.sdc POWER_ACTIVITY=$(5) POWER_CLOCK_PORT=clk \
+  POWER_WHATIFS='$(6)' POWER_OUT=$(7) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(OWN_THREADS) flow/checks/power_breakdown.tcl
+POWER_TABLE = $(PYTHON) flow/checks/power_table.py --tiles $(NUM_TILES) --tolerance-pct $(POWER_TOLERANCE_PCT) \
+  --tile-rows $(POWER_DIR)/$(TILE) --top-rows $(POWER_DIR)/cesme_stc --top-report $(POWER_TOP_REPORT)
+
+.PHONY: power-breakdown power-rows-tile power-rows-top power-breakdown-bad
+
+power-breakdown: power-rows-tile power-rows-top
+	@mkdir -p $(POWER_LOGS)
+	$(call own_check,power breakdown,$(POWER_LOGS)/power_breakdown.log,\
+	  $(POWER_TABLE) --tile-report $(POWER_TILE_REPORT) --out $(POWER_DIR)/power_tables.rst)
+
+power-rows-tile:
+	@mkdir -p $(POWER_LOGS)
+	$(call own_check,power rows $(TILE),$(POWER_LOGS)/power_rows_$(TILE).log,\
+	  $(call power_rows,$(TILE),,,$(TILE_CHECK_DB),$(POWER_TILE_ACTIVITY),$(POWER_WHATIFS_TILE),$(POWER_DIR)/$(TILE)))
+
+power-rows-top:
+	@mkdir -p $(POWER_LOGS)
+	$(call own_check,power rows cesme_stc,$(POWER_LOGS)/power_rows_cesme_stc.log,\
+	  $(call power_rows,cesme_stc,$(TILE_LIB_TT),$(TILE),$(TOP_CHECK_DB),$(POWER_TOP_ACTIVITY),$(POWER_WHATIFS_TOP),$(POWER_DIR)/cesme_stc))
+
+# The rows must fail on a tile activity file cut off in line 20001, and the
+# table on a tile figure of sign-off's raised by 10%
+POWER_BAD_DIR = $(POWER_DIR)/bad
+
+power-breakdown-bad: power-breakdown
+	@mkdir -p $(POWER_BAD_DIR)
+	@{ head -n 20000 $(POWER_TILE_ACTIVITY); sed -n 20001p $(POWER_TILE_ACTIVITY) | cut -c1-40; } \
+	  > $(POWER_BAD_DIR)/activity.tcl
+	$(call own_check_bad,power rows $(TILE),$(POWER_LOGS)/power_rows_bad.log,\
+	  $(call power_rows,$(TILE),,,$(TILE_CHECK_DB),$(POWER_BAD_DIR)/activity.tcl,,$(POWER_BAD_DIR)/$(TILE)),\
+	  unparsed activity line 20001)
+	@sed -E '0,/"power_mw": [0-9.]+/s//"power_mw": 5.577/' $(POWER_TILE_REPORT) > $(POWER_BAD_DIR)/report.json
+	$(call own_check_bad,power breakdown,$(POWER_LOGS)/power_breakdown_bad.log,\
+	  $(POWER_TABLE) --tile-report $(POWER_BAD_DIR)/report.json --out $(POWER_BAD_DIR)/power_tables.rst,\
+	  sign-off reports 5.577 mW)

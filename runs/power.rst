@@ -1,0 +1,312 @@
+Workload power by group, unit and idle clocking
+===============================================
+
+Release 1.0.1 is signed off at 92.5 mW for the cluster on the testbench's
+workload at TT: 5.07 mW for the tile, counted once for each of the 16 tile
+instances, and 11.34 mW in the top's own cells. This record splits that
+figure three ways on the routed databases of runs tile-5 and top-12, to find
+what release 1.1 can remove.
+
+``make power-breakdown`` prices each level in an OpenSTA session of its own
+(``flow/checks/power_breakdown.tcl``, OpenROAD with 4 threads). A session
+reads the TT Liberty of all three flavours, the level's final database, and
+from that level's sign-off run the TT parasitics, the port drivers and loads
+and the workload's activity, and writes a row for every instance.
+``flow/checks/power_table.py`` then builds the tables below and fails when a
+sum misses sign-off's figure by more than 1%, on a missing input or on a
+line it cannot read. The rows fail on an activity line they cannot read, an
+activity that matches no pin and a pin left without activity.
+``make power-breakdown-bad`` cuts the tile's activity file off in line 20001
+and raises sign-off's tile figure by 10%, and both runs fail as they must::
+
+   FAIL: unparsed activity line 20001: set "::so::activity(_16652_.B)" {3.94725
+   FAIL: 25003 pins without the workload's activity
+   power rows stc_tile: FAIL (8.0156 mW, 1669 registers, 161 clock cells, 20000 activities of 20001 lines, 25003 pins unannotated)
+   FAIL: tile sums to 5.070 mW, sign-off reports 5.577 mW (-9.08%)
+
+The inputs, with the first 16 digits of their SHA-256 digests, were
+build/stc_tile/6_final.odb (4c23d52ab3eb5cc9), build/cesme_stc/6_final.odb
+(6dcccc2e24317708), the TT SPEF of the tile (66ce470bda3e61ba) and of the
+top (be00534f15f4dff1), the activity of the tile (34cee0a710914668) and of
+the top (2c99bf5603cde435), and the tile's TT view (37beae145490c8b4).
+
+Reconciliation
+--------------
+
+The rows add up to sign-off's figures to the last digit shown:
+
+===============================  ======  ========
+sum (mW)                         rows    sign-off
+===============================  ======  ========
+tile                             5.070   5.070
+top's own cells                  11.343  11.343
+cluster, top and 16 tiles        92.469  92.469
+tile clock cells                 0.962   0.962
+tile registers                   2.091   2.091
+tile logic                       2.017   2.017
+top clock cells                  3.447   3.447
+top registers                    4.706   4.706
+top logic                        3.190   3.190
+===============================  ======  ========
+
+Neither session defines a clock, as in sign-off's, so OpenSTA's own report
+has an empty clock row. The tile's ``report_power``::
+
+   Group                  Internal  Switching    Leakage      Total
+   Sequential           1.8195e-03 2.6383e-04 7.5354e-06 2.0909e-03  41.2%
+   Combinational        1.5077e-03 1.4486e-03 2.3196e-05 2.9795e-03  58.8%
+   Clock                0.0000e+00 0.0000e+00 0.0000e+00 0.0000e+00   0.0%
+   Total                3.3272e-03 1.7124e-03 3.0731e-05 5.0704e-03 100.0%
+
+Our clock network is traced instead, from the clock port through every cell
+it reaches down to the register and tile clock pins. It finds the same cells
+as sign-off's clock group, 161 in the tile and 559 in the top.
+
+The top reads the tile's view with its clock-to-output arcs as
+combinational. Read as written (``rising_edge``), OpenSTA drops the
+annotated activity of the 384 nets behind the tile outputs and the top's
+own cells come to 10.923 mW, 0.42 mW short, mostly in the 98 BUFx12f
+placement buffers behind the result outputs.
+
+Clock pin power of a register is the tool's figure, not an estimate. Each
+register is priced a second time with only its clock pin toggling, every
+other pin kept at its duty with zero density, which leaves exactly the
+Liberty internal power of the clock pin. A ``res_ft_out`` register, whose D
+and QN never toggle, shows the same 1.417 uW both ways. A register whose
+data toggles, such as ``pix_ft_out``, has 1.285 uW on its clock pin, because
+the clock pin's tables depend on the state of D and QN. A share taken from
+``res_ft_out`` alone would overstate such registers by about 10%.
+
+By group
+--------
+
+Rows in mW. Clock wires are the switching power of the clock nets, and
+leakage is that of every cell. The cluster column is the tile times 16.
+
+============================  =====  =====  =====  =====  =======  ======
+group, tile                   cells  LVT    RVT    SLVT   total    x16
+============================  =====  =====  =====  =====  =======  ======
+clock buffers                 102    0      0      0.418  0.418    6.687
+clock gates                   59     0      0.026  0      0.026    0.421
+clock wires                          0      0.008  0.503  0.511    8.176
+register clock pins           1669   1.190  0      0.076  1.266    20.250
+register internal, other             0.499  0      0.055  0.554    8.862
+register outputs                     0.225  0      0.039  0.264    4.221
+logic                         9643   1.298  0      0.060  1.359    21.738
+hold buffers hold*            843    0      0.175  0      0.175    2.795
+placement buffers place*      504    0.268  0      0.049  0.317    5.067
+port buffers input*, output*  331    0.141  0      0.007  0.148    2.362
+other repair buffers          118    0.003  0      0      0.003    0.054
+leakage                              0.017  0      0.014  0.031    0.492
+total                                3.641  0.209  1.220  5.070    81.126
+============================  =====  =====  =====  =====  =======  ======
+
+============================  =====  =====  =====  =====  =======
+group, top                    cells  LVT    RVT    SLVT   total
+============================  =====  =====  =====  =====  =======
+clock buffers                 513    1.884  0      0.003  1.887
+clock gates                   46     0      0.048  0      0.048
+clock wires                          1.450  0.061  0      1.511
+register clock pins           2483   2.689  0.015  0.002  2.706
+register internal, other             1.432  0.002  0      1.434
+register outputs                     0.558  0.002  0      0.559
+logic                         3624   0.444  0      0      0.444
+hold buffers hold*            6269   0      1.906  0      1.906
+placement buffers place*      386    0.337  0      0      0.337
+port buffers input*, output*  1232   0.469  0      0      0.469
+other repair buffers          76     0.030  0      0      0.030
+leakage                              0.012  0      0      0.013
+total                                9.304  2.034  0.005  11.343
+============================  =====  =====  =====  =====  =======
+
+The clock network with the registers' clock pins takes 2.22 mW of the tile
+and 6.15 mW of the top, 41.7 mW (45%) of the cluster. Hold buffers take
+4.70 mW of the cluster. In the top, 5,159 of the 6,269 sit between the
+``s_axis_tdata`` ports and the ingress lane registers (1.715 mW), about
+five for each bit. In the tile, 183 sit on ``pix_in`` and 183 on
+``pix_ft_in`` (0.131 mW together), and most of the rest on the column links
+and scan links.
+
+By unit
+-------
+
+Registers and clock gates take the unit in their names. Synthesis names a
+register after the net that it drives, so the ring node's ``write_data`` and
+``write_valid`` registers carry the coefficient bank's prefix, and the
+vertical filter's result and valid registers carry the names
+``bwd_halo_out`` and ``u_horizontal_window.vertical_valid``. Every other
+cell takes the unit of the registers, clock gates and tile pins that its
+output reaches through other such cells, the unit with the most of them
+where it reaches several (59 cells in the tile, 319 in the top), and a cell
+that reaches none takes the unit of what drives it. No cell was left
+unassigned. In the top, 124 scan and test buffers and 648 tie cells form
+rows of their own, with no dynamic power.
+
+======================  =====  =========  ==========  ============  =====  ======
+unit, tile              cells  registers  clock pins  hold buffers  total  x16
+======================  =====  =========  ==========  ============  =====  ======
+input and feedthroughs  899    136        0.181       0.131         0.652  10.426
+vertical filter         3867   279        0.378       0.002         1.063  17.015
+window and halo         1544   385        0.221       0.020         0.541  8.649
+horizontal filter       5232   335        0.456       0.001         1.533  24.525
+coefficient bank        1502   514        0.004       0.002         0.259  4.149
+ring node               123    20         0.026       0.019         0.095  1.513
+clock tree              102    0          0           0             0.928  14.850
+======================  =====  =========  ==========  ============  =====  ======
+
+======================  =====  =========  ==========  ============  =====
+unit, top               cells  registers  clock pins  hold buffers  total
+======================  =====  =========  ==========  ============  =====
+ingress                 9806   1475       1.895       1.829         5.797
+parser and ring master  386    82         0.112       0.010         0.212
+stall and reset         164    43         0.061       0.002         0.064
+output stage            2988   883        0.639       0.065         1.932
+clock tree              513    0          0           0             3.338
+======================  =====  =========  ==========  ============  =====
+
+By idle clocking
+----------------
+
+A register is clocked in half as many cycles as its clock pin toggles, and
+its output changes in as many cycles as its QN toggles. The idle share is
+the part of the clocked cycles in which D already equals Q, weighted by
+clocked cycles over the group, and its cost is that share of the group's
+clock pin power, taken register by register. The tile rows are tile 0, in
+the north row.
+
+====================================  =====  =========  ======  ==========  =========  =====
+registers, tile                       flops  clocked %  idle %  clock pins  idle cost  x16
+====================================  =====  =========  ======  ==========  =========  =====
+pixel register                        61     100.0      56.8    0.082       0.046      0.741
+pixel feedthrough                     61     100.0      57.3    0.079       0.045      0.726
+result feedthrough                    12     100.0      100.0   0.017       0.017      0.272
+reset and stall                       2      100.0      100.0   0.003       0.003      0.046
+vertical filter pipeline              262    100.0      81.2    0.356       0.292      4.674
+left halo                             32     0.5        100.0   0.000       0.000      0.003
+right halo                            64     0.4        77.6    0.000       0.000      0.004
+window shift register                 64     97.4       69.6    0.082       0.058      0.926
+taps                                  82     100.0      70.9    0.117       0.082      1.315
+horizontal filter pipeline            321    100.0      79.2    0.437       0.350      5.599
+coefficient registers                 400    0.3        99.2    0.001       0.001      0.022
+active coefficient set                100    0.5        98.6    0.001       0.001      0.012
+all 1,669 registers                                             1.266       0.960      15.367
+====================================  =====  =========  ======  ==========  =========  =====
+
+In the top, the ingress lanes and skew register (1,440 flops) are 56% idle
+for 1.039 mW, the output stage's skew, skid entries and output register
+64% for 0.397 mW, and the tile stall and reset registers 100% for
+0.045 mW, of 1.662 mW for all 2,483 registers.
+
+The halo and coefficient registers sit behind their clock gates, so they
+are clocked in under 1% of the cycles and their idle clocking costs almost
+nothing. Most of the idle cost is in data registers whose bits simply
+repeat, about 57% of them with pixel data and about 80% in the filter
+pipelines, whose upper bits follow the sign. Only finer clock gating could
+take that, and it was not tried.
+
+The feedthroughs depend on the row. The top ties the south tiles'
+``pix_ft_in`` low with 488 TIELO cells and the north tiles' ``res_ft_in``
+with 96, and the top's activity at those tile pins is zero. The north
+tiles' ``pix_ft_in`` and the south tiles' ``res_ft_in`` toggle. With the
+tile 0 figures of each register's clock pins:
+
+==================  =====  ======  ================  ==========
+register            row    idle %  idle cost a tile  eight tiles
+==================  =====  ======  ================  ==========
+pixel feedthrough   north  57.2    0.045             0.362
+pixel feedthrough   south  100.0   0.079             0.632
+result feedthrough  north  100.0   0.017             0.136
+result feedthrough  south  63.7    0.011             0.087
+==================  =====  ======  ================  ==========
+
+So 0.77 mW of clock pin power goes to feedthroughs with a constant input.
+The signed-off figure counts tile 0 sixteen times, so it holds 0.27 mW of
+that (the result feedthrough) and none of the pixel feedthrough's share.
+
+What-ifs
+--------
+
+The same sessions swap cells in memory, price the level with the same
+activity on every pin and swap them back, and the level's total must come
+back to within a millionth. They ignore timing, slew and placement, so they are
+estimates only, and what-ifs on the same cells do not add up. Totals in mW:
+
+=====================================================  =====  ======  =======
+what-if, tile                                          swaps  total   change
+=====================================================  =====  ======  =======
+SDFH registers LVT to RVT                              1569   4.9715  -0.0989
+clock tree SLVT to LVT                                 102    4.9737  -0.0966
+clock leaves BUFx12f to BUFx6f                         85     4.9628  -0.1076
+hold buffers BUFx2 to HB1xp67                          843    4.9975  -0.0728
+the four above together                                2599   4.6957  -0.3746
+every LVT cell to RVT                                  11855  4.8560  -0.2143
+every cell to RVT                                      12367  4.6737  -0.3967
+=====================================================  =====  ======  =======
+
+=====================================================  =====  =======  =======
+what-if, top                                           swaps  total    change
+=====================================================  =====  =======  =======
+SDFH registers LVT to RVT                              2468   11.1344  -0.2089
+clock tree LVT to RVT                                  489    11.1521  -0.1912
+strip clock leaves BUFx8 to BUFx4                      213    10.9235  -0.4198
+hold buffers BUFx2 to HB1xp67                          6269   10.4616  -0.8817
+the four above together                                9439   9.6563   -1.6870
+every LVT cell to RVT                                  8275   10.8340  -0.5094
+=====================================================  =====  =======  =======
+
+Removable causes
+----------------
+
+Largest saving first. Sizes are for the cluster, the tile times 16 and the
+top once, and the savings come from the what-ifs above.
+
+=====================================================  ======  ===================
+cause                                                  size    what-if saving
+=====================================================  ======  ===================
+hold buffers built from BUFx2 only, both levels        4.70    2.05 with HB1xp67
+tile clock leaves, 85 BUFx12f SLVT                     9.04    1.72 with BUFx6f
+port hold on ``s_axis_tdata``, 5,159 buffers in top    1.72    not measured
+tile registers in LVT, 1,569 flops                     30.7    1.58 in RVT
+tile clock tree in SLVT, 102 buffers                   14.9    1.55 in LVT
+feedthroughs clocked with a constant input             0.77    0.77 with a row strap
+top strip clock leaves, 213 BUFx8                      1.57    0.42 with BUFx4
+=====================================================  ======  ===================
+
+The size is the power of the cells concerned. For the feedthroughs it is
+their clock pin power in the tiles where the input is constant, and the
+saving is taken from those rows, not from a what-if.
+
+- The flow's list of cells kept out of repair (``*xp*_ASAP7*``) holds the
+  kit's hold cells HB1xp67 to HB4xp67, so every hold buffer is a BUFx2.
+  Swapped one for one with HB1xp67, the tile saves 0.073 mW and the top
+  0.882 mW. In place at FF on 40 of the tile's hold buffers, BUFx2 gives
+  14.3 ps, HB1xp67 16.3 ps and HB4xp67 44.2 ps (a session of its own, not
+  part of the target), so the swap lengthens the hold paths on average,
+  and HB4xp67 would need about a third as many cells.
+- The north inputs' least input delay is 0 ps at the mean clock arrival
+  (Integration notes, Port budgets), so the whole hold margin of each of
+  the 960 data bits is built inside the top, about five BUFx2 at FF. A
+  least delay that counts the line store's own clock-to-output, or port
+  registers clocked earlier than the mean, would take part of the 1.72 mW.
+  How much was not measured.
+- Smaller tile leaves, LVT tile clock buffers and RVT registers each save
+  about 1.6 mW. The four swaps of each level together take 7.7 mW off the
+  cluster (16 x 0.3746 + 1.6870). Every cell of the tile in RVT would save
+  6.3 mW, but the multiplier stages carry the least setup slack of the flat
+  cluster (+30.0 ps at SS, Flat timing by path class), and no swap was
+  timed.
+- The feedthroughs need a strap that tells a tile its row and a clock gate
+  on each feedthrough register, an RTL and pin plan change after the RTL
+  freeze. The saving includes neither the gates' own power nor the leaf
+  wire to those clock pins.
+
+Not checked
+-----------
+
+No what-if was timed, and none was built. The activity comes from a run
+without cell delays, so glitch power is left out, as sign-off notes. The
+tile rows are those of tile 0, as in the signed-off figure, and the south
+tiles' feedthrough rows rest on the top's activity at the tile pins, not on
+a run of a south tile. Fewer strip leaves in the top (213 leaves for 2,483
+registers, 11.7 a leaf), an earlier clock for the top's port registers, and
+gating of the filter pipelines were not tried.
