@@ -137,3 +137,65 @@ them (``+test=NAME``) and by the line that the run prints for them.
      - The synchronizer samples both edges, so the ports change only on clock
        edges. The internal reset starts one edge after the ports close.
      - ``reset``: CHECK S3, port timing at all 14 resets
+
+Power changes of release 1.1
+----------------------------
+
+The changes to the clocking and to hold repair for release 1.1 were reviewed
+before any of them was built, against the requirements and the plan with the
+proposed changes: a clock gate on the pixel feedthrough, enabled by its own
+valid bit, smaller or other-flavour clock buffers, and hold repair with the
+kit's hold cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A feedthrough gate enabled by ``pix_ft_in[60]`` puts a tile input on a
+       clock-gate enable. The input arrives 662 ps after the mean clock
+       arrival, the gate is clocked one to two stages before its flops, and
+       the 200 ps left inside the tile can go negative at SS once the enable
+       logic and the wire across the tile are counted.
+     - high
+     - The gate was not built, and both feedthroughs stay on the input
+       unit's run gate. A gate with a static enable needs a strap that tells
+       a tile its row, which changes the pin plan. The clock power that the
+       feedthroughs spend on constant inputs is listed open.
+     - ``runs/power.rst``, idle clocking
+   * - P2
+     - With the gate, ``pix_ft_out[59:0]`` would hold during bubbles, so the
+       tile's port table and the gate count would go stale.
+     - low
+     - Falls with P1.
+     - none needed
+   * - P3
+     - The balance between a strip register and a tile flop is built at SS.
+       A tile tree in another flavour than the top's matching branch scales
+       differently to FF, where hold is checked, and the offset shows only in
+       flat timing.
+     - medium
+     - The tile's root, trunk and branch buffers move to LVT, the flavour of
+       the top's tree and of the strips' matching branches. The leaves stay
+       SLVT and shrink from BUFx12f to BUFx6f. A tile tree in LVT throughout
+       was built once and left out, as its insertion delay came to the
+       tile's 200 ps.
+     - ``make check-clock-tree`` at SS and FF, flat timing at FF
+   * - P4
+     - Letting the top tree grow to 595 ps less the tile's 200 ps leaves no
+       room for the 5% derate.
+     - low
+     - The budgets stay 350 ps to the tile clock pins and 200 ps inside the
+       tile, with 45 ps of margin.
+     - ``make check-clock-tree``
+   * - P5
+     - The hold cells also come in SLVT, which counts toward the 25% SLVT
+       share.
+     - low
+     - Hold repair takes only the RVT hold cells.
+     - ``make check-slvt``, sign-off setup at SS on the padded inputs

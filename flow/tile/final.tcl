@@ -1,6 +1,6 @@
 # stc_tile final database, netlist, parasitics and reports
 source flow/common/corners.tcl
-read_db $::env(TILE_DIR)/6_2_detail_route.odb
+read_db $::env(TILE_DIR)/6_3_power.odb
 source flow/common/design_setup.tcl
 
 # Checks
@@ -47,7 +47,7 @@ read_sdc $::env(TILE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set stage 6_final
-set stage_lines [list "antenna_nets $antenna_nets" {*}[split [string trim [exec cat $::env(TILE_DIR)/6_2_detail_route.rpt]] "\n"]]
+set stage_lines [list "antenna_nets $antenna_nets" {*}[split [string trim [exec cat $::env(TILE_DIR)/6_2_detail_route.rpt $::env(TILE_DIR)/6_3_power.rpt]] "\n"]]
 source flow/tile/stage_report.tcl
 report_design_area
 

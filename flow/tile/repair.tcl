@@ -15,7 +15,7 @@ repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -verbose
 set scan_flops [get_lib_cells */SDFH*]
 set_disable_timing -from CLK -to SI $scan_flops
 set_false_path -hold -from [all_inputs]
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -verbose
+repair_hold $::env(TILE_HOLD_CELLS) -hold_margin $::env(TILE_HOLD_MARGIN) -verbose
 unset_disable_timing -from CLK -to SI $scan_flops
 unset_path_exceptions -hold -from [all_inputs]
-repair_timing -hold -hold_margin $::env(TILE_EDGE_HOLD_MARGIN) -verbose
+repair_hold $::env(TILE_HOLD_CELLS) -hold_margin $::env(TILE_EDGE_HOLD_MARGIN) -verbose

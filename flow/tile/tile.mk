@@ -61,20 +61,30 @@ export SCAN_STRIPE_UM := 5.0
 
 # Clock tree
 # Leaves drive up to TILE_CTS_LEAF_SINKS registers and trunk buffers up to
-# TILE_CTS_TRUNK_SINKS clock gates. The tree is built in SLVT, which keeps
-# the insertion delay at SS inside the tile's 200 ps with five stages.
+# TILE_CTS_TRUNK_SINKS clock gates. Root, trunk and branch buffers are LVT,
+# as in the top's tree, and the leaves SLVT BUFx6f. A tree in LVT throughout
+# took the insertion delay at SS to the tile's 200 ps, and BUFx12f leaves
+# cost 0.1 mW a tile more (runs/power.rst).
 export TILE_CTS_LEAF_SINKS := 42
 export TILE_CTS_TRUNK_SINKS := 12
-export TILE_CTS_ROOT_CELL := BUFx24_ASAP7_75t_SL
-export TILE_CTS_TRUNK_CELL := BUFx16f_ASAP7_75t_SL
-export TILE_CTS_BRANCH_CELL := BUFx24_ASAP7_75t_SL
-export TILE_CTS_LEAF_CELL := BUFx12f_ASAP7_75t_SL
-export TILE_CTS_GATE_MATCH_CELL := BUFx4_ASAP7_75t_SL
+export TILE_CTS_ROOT_CELL := BUFx24_ASAP7_75t_L
+export TILE_CTS_TRUNK_CELL := BUFx16f_ASAP7_75t_L
+export TILE_CTS_BRANCH_CELL := BUFx24_ASAP7_75t_L
+export TILE_CTS_LEAF_CELL := BUFx6f_ASAP7_75t_SL
+export TILE_CTS_GATE_MATCH_CELL := BUFx4_ASAP7_75t_L
 
 # Timing repair, after the tree and on the global routes (ps)
 export TILE_SETUP_MARGIN := 10
 export TILE_HOLD_MARGIN := 15
 export TILE_EDGE_HOLD_MARGIN := 6
+
+# Hold cells
+# HB1 comes in steps as fine as a BUFx2's. HB2 and up cost the link and
+# pixel inputs too much of their setup budget at SS, and HB4 stalled repair.
+export TILE_HOLD_CELLS := HB1xp67_ASAP7_75t_R
+
+# Threshold recovery on the extracted routes keeps this setup margin (ps)
+export TILE_VT_MARGIN_PS := 10
 
 # Routing
 # Signals use M2 to M6 inside the tile, and the top keeps M7. Clock nets go
@@ -105,15 +115,16 @@ TILE_GLOBAL_PLACE_ENV := $(TILE_OPENROAD_ENV) TILE_FLOW_SDC TILE_PLACE_DENSITY T
 TILE_PLACE_ENV := $(TILE_OPENROAD_ENV) TILE_FUNC_SDC
 TILE_CTS_ENV := $(TILE_OPENROAD_ENV) LIBS_FF TILE_FLOW_SDC TILE_CTS_LEAF_SINKS TILE_CTS_TRUNK_SINKS \
   TILE_CTS_ROOT_CELL TILE_CTS_TRUNK_CELL TILE_CTS_BRANCH_CELL TILE_CTS_LEAF_CELL TILE_CTS_GATE_MATCH_CELL \
-  TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_EDGE_HOLD_MARGIN
+  TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_EDGE_HOLD_MARGIN TILE_HOLD_CELLS
 TILE_GLOBAL_ROUTE_ENV := $(TILE_OPENROAD_ENV) LIBS_FF TILE_FLOW_SDC TILE_SIGNAL_LAYERS TILE_CLOCK_LAYERS \
-  TILE_GRT_ADJUSTMENT TILE_FILL_CELLS TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_EDGE_HOLD_MARGIN
+  TILE_GRT_ADJUSTMENT TILE_FILL_CELLS TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_EDGE_HOLD_MARGIN TILE_HOLD_CELLS
 TILE_DETAIL_ROUTE_ENV := TECH_LEF CELL_LEFS TILE_SIGNAL_LAYERS TILE_CLOCK_LAYERS
+TILE_POWER_ENV := $(TILE_OPENROAD_ENV) LIBS_FF TILE_FLOW_SDC TILE_VT_MARGIN_PS VT_RECOVER_ROUNDS_PS
 TILE_FINAL_ENV := $(TILE_OPENROAD_ENV) LIBS_FF TILE_FLOW_SDC RCX_RULES
 TILE_GDS_ENV := KLAYOUT_TECH TECH_LEF CELL_LEFS CELL_GDS
 TILE_VIEW_ENV := $(TILE_OPENROAD_ENV) LIBS_TT LIBS_FF
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-cts tile-global-route tile-detail-route tile-final tile-gds tile-views tile-image ci-tile tile-pin-doc tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-cts tile-global-route tile-detail-route tile-power tile-final tile-gds tile-views tile-image ci-tile tile-pin-doc tile-clean
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
@@ -123,6 +134,7 @@ tile-place: $(TILE_DIR)/4_place.odb
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-global-route: $(TILE_DIR)/6_1_global_route.odb
 tile-detail-route: $(TILE_DIR)/6_2_detail_route.odb
+tile-power: $(TILE_DIR)/6_3_power.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_VIEWS)/$(TILE).lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
@@ -161,7 +173,14 @@ $(TILE_DIR)/6_1_global_route.stamp: $(TILE_DIR)/5_cts.odb FORCE
 $(TILE_DIR)/6_2_detail_route.stamp: $(TILE_DIR)/6_1_global_route.odb FORCE
 	@$(STAMP) $@ --files $< flow/tile/detail_route.tcl --env $(TILE_DETAIL_ROUTE_ENV)
 
-$(TILE_DIR)/6_final.stamp: $(TILE_DIR)/6_2_detail_route.odb FORCE
+$(TILE_DIR)/6_2_detail_route.spef.stamp: $(TILE_DIR)/6_2_detail_route.odb FORCE
+	@$(STAMP) $@ --files $< flow/common/extract.tcl --env RCX_RULES
+
+$(TILE_DIR)/6_3_power.stamp: $(TILE_DIR)/6_2_detail_route.spef FORCE
+	@$(STAMP) $@ --files $(TILE_DIR)/6_2_detail_route.odb $< flow/tile/power.tcl flow/common/vt_recover.tcl \
+	  flow/common/corners.tcl flow/common/design_setup.tcl $(TILE_FLOW_SDC_FILES) --env $(TILE_POWER_ENV)
+
+$(TILE_DIR)/6_final.stamp: $(TILE_DIR)/6_3_power.odb FORCE
 	@$(STAMP) $@ --files $< flow/tile/final.tcl flow/tile/stage_report.tcl flow/common/corners.tcl \
 	  flow/common/design_setup.tcl $(TILE_FLOW_SDC_FILES) --env $(TILE_FINAL_ENV)
 
@@ -200,6 +219,13 @@ $(TILE_DIR)/6_1_global_route.odb: $(TILE_DIR)/6_1_global_route.stamp
 
 $(TILE_DIR)/6_2_detail_route.odb: $(TILE_DIR)/6_2_detail_route.stamp
 	$(call run_openroad,flow/tile/detail_route.tcl,$(TILE_LOGS)/6_2_detail_route.log,^drc_violations)
+
+$(TILE_DIR)/6_2_detail_route.spef: $(TILE_DIR)/6_2_detail_route.spef.stamp
+	$(call run_openroad,flow/common/extract.tcl,$(TILE_LOGS)/6_2_extract.log,ERROR,\
+	  EXTRACT_DB=$(TILE_DIR)/6_2_detail_route.odb EXTRACT_SPEF=$@)
+
+$(TILE_DIR)/6_3_power.odb: $(TILE_DIR)/6_3_power.stamp
+	$(call run_openroad,flow/tile/power.tcl,$(TILE_LOGS)/6_3_power.log,^vt recover:|^worst)
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.stamp
 	$(call run_openroad,flow/tile/final.tcl,$(TILE_LOGS)/6_final.log,^[a-z_0-9]+ -?[0-9.]+$$)

@@ -56,7 +56,7 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -verbose
 # arrival, so with the 5% derates each port register needs a few tens of ps
 # of hold delay at FF. That alone is a buffer or two for each of the 960
 # inputs, more than the repair's default share of the cell count.
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
 
 # Hold buffers on the scan enable nets can leave slow edges at clock gates
 repair_design

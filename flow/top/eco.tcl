@@ -237,10 +237,10 @@ puts "eco: port reference [array names ::clock_arrival::chosen]"
 # TOP_ECO_SETUP_MARGIN_PS are repaired without removing buffers, so that the
 # hold buffers stay, and hold is repaired again after it.
 proc eco_repair {} {
-  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+  repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
   if {$::env(TOP_ECO_SETUP_MARGIN_PS) > 0} {
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+    repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
   }
 }
 
@@ -289,7 +289,7 @@ write_endpoint_slack $report_dir/6_3_endpoints_legal.txt
 unset_path_exceptions -hold -from [get_ports rst_n]
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
 eco_legalize
 set new_cells {}
 foreach inst [$block getInsts] {

@@ -45,7 +45,7 @@ clock_match $match_corner [clock_target $match_corner] $::env(TOP_CTS_DELAY_STEP
 # Repair, rerouting the nets that it changes
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -verbose
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+repair_hold $::env(TOP_HOLD_CELLS) -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
 detailed_placement -max_displacement {100 60}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_repair.rpt -verbose

@@ -140,6 +140,12 @@ post_eco_slack before
 post_eco_repair setup "after setup swaps"
 post_eco_repair hold "after hold swaps"
 
+# Threshold recovery
+# Cells with setup slack to spare move to RVT, which only adds hold slack.
+set vt_margin $::env(TOP_VT_RECOVER_MARGIN_PS)
+source flow/common/vt_recover.tcl
+post_eco_slack "after threshold recovery"
+
 # The same hold repair in scan shift, with the reset's hold check of the
 # shift constraints (see the repair stage). Setup is not read here, since
 # the shift constraints come on top of the flow's.

@@ -57,7 +57,9 @@ export TOP_CTS_GROUP_SINKS := 32
 export TOP_CTS_GROUP_SPAN_UM := 60
 export TOP_CTS_GATE_SPAN_UM := 100
 export TOP_CTS_STRIP_BRANCH_CELL := BUFx12f_ASAP7_75t_L
-export TOP_CTS_STRIP_LEAF_CELL := BUFx8_ASAP7_75t_L
+# A strip leaf drives at most 24 registers within 20 um, which a BUFx4 does
+# for 0.4 mW less than a BUFx8 (runs/power.rst).
+export TOP_CTS_STRIP_LEAF_CELL := BUFx4_ASAP7_75t_L
 export TOP_CTS_LEAF_SINKS := 24
 export TOP_CTS_LEAF_SPAN_UM := 20
 export TOP_CTS_TREE_CELLS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -69,6 +71,10 @@ export TOP_CTS_DELAY_STEP_PS := 10
 export TOP_SETUP_MARGIN_PS := 10
 export TOP_HOLD_MARGIN_PS := 5
 export TOP_HOLD_BUFFER_PERCENT := 60
+
+# Hold cells
+# The stream inputs' hold padding has setup slack to spare, so HB2 serves.
+export TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 
 # Routing
 # Signals and clocks use M2 to M7, and M8 and M9 carry power only. Fill comes
@@ -115,6 +121,7 @@ export TOP_POST_SETUP_TARGET_PS := 5
 export TOP_POST_HOLD_KEEP_PS := 3
 export TOP_POST_HOLD_MARGIN_PS := 5
 export TOP_POST_SETUP_MARGIN_PS := 5
+export TOP_VT_RECOVER_MARGIN_PS := 20
 
 # The tile's layout for the top's GDS
 export TILE_GDS ?= build/stc_tile/6_final.gds
@@ -129,20 +136,21 @@ TOP_PDN_ENV := $(TOP_OPENROAD_ENV) PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9
 TOP_PLACE_ENV := $(TOP_OPENROAD_ENV) PORT_BUFFER_CELL TOP_PLACE_DENSITY SCAN_MAX_CHAIN TOP_SCAN_CHAINS \
   TOP_SCAN_PORT_OFFSET TOP_SCAN_STRIPE_UM
 TOP_ROUTE_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
-  TOP_GRT_ADJUSTMENT TOP_FILL_CELLS TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT \
+  TOP_GRT_ADJUSTMENT TOP_FILL_CELLS TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS \
   TOP_CTS_MATCH_CORNER TOP_CTS_DELAY_STEP_PS TOP_CTS_DELAY_CELL
 TOP_DETAIL_ROUTE_ENV := TECH_LEF CELL_LEFS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS
 TOP_ECO_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
-  TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN_PS TOP_ECO_TILE_OFFSET_PS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_CTS_DELAY_CELL TOP_CTS_DELAY_STEP_PS TOP_LONG_WIRE_BUFFER TOP_LONG_WIRE_UM TOP_TRIM_CELLS TOP_FLOW_SDC TOP_SHIFT_SDC
+  TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN_PS TOP_ECO_TILE_OFFSET_PS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS TOP_CTS_DELAY_CELL TOP_CTS_DELAY_STEP_PS TOP_LONG_WIRE_BUFFER TOP_LONG_WIRE_UM TOP_TRIM_CELLS TOP_FLOW_SDC TOP_SHIFT_SDC
 TOP_HOLD_ECO_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_POST_HOLD_MARGIN_PS \
-  TOP_POST_SETUP_MARGIN_PS TOP_POST_SETUP_TARGET_PS TOP_POST_HOLD_KEEP_PS TOP_FLOW_SDC TOP_SHIFT_SDC
+  TOP_POST_SETUP_MARGIN_PS TOP_POST_SETUP_TARGET_PS TOP_POST_HOLD_KEEP_PS TOP_FLOW_SDC TOP_SHIFT_SDC \
+  TOP_VT_RECOVER_MARGIN_PS VT_RECOVER_ROUNDS_PS
 TOP_FINAL_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF RCX_RULES
 TOP_GDS_ENV := KLAYOUT_TECH TECH_LEF CELL_LEFS CELL_GDS TILE_LEF TILE_GDS
 TOP_CTS_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_CTS_TRUNK_CELL TOP_CTS_SPINE_CELL \
   TOP_CTS_BRANCH_CELL TOP_CTS_PAIR_CELL TOP_CTS_COLUMN_CELL TOP_CTS_LEAF_CELL TOP_CTS_STRIP_CELL \
   TOP_CTS_GATE_MATCH_CELL TOP_CTS_GROUP_SINKS TOP_CTS_GROUP_SPAN_UM TOP_CTS_GATE_SPAN_UM TOP_CTS_STRIP_BRANCH_CELL \
   TOP_CTS_STRIP_LEAF_CELL TOP_CTS_LEAF_SINKS TOP_CTS_LEAF_SPAN_UM TOP_CTS_MATCH_CORNER TOP_CTS_TREE_CELLS TOP_CTS_DELAY_CELL TOP_CTS_DELAY_STEP_PS TOP_SETUP_MARGIN_PS \
-  TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT
+  TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-detail-route top-eco top-hold-eco top-final top-gds \
   top-image ci-top top-clean
@@ -189,7 +197,7 @@ $(TOP_DIR)/6_2_detail_route.stamp: $(TOP_DIR)/6_1_global_route.odb FORCE
 	@$(STAMP) $@ --files $< flow/top/detail_route.tcl --env $(TOP_DETAIL_ROUTE_ENV)
 
 $(TOP_DIR)/6_2_detail_route.spef.stamp: $(TOP_DIR)/6_2_detail_route.odb FORCE
-	@$(STAMP) $@ --files $< flow/top/extract.tcl --env RCX_RULES
+	@$(STAMP) $@ --files $< flow/common/extract.tcl --env RCX_RULES
 
 $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_detail_route.spef FORCE
 	@$(STAMP) $@ --files $(TOP_DIR)/6_2_detail_route.odb $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/eco.tcl \
@@ -198,10 +206,10 @@ $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_detail_route.spef FORCE
 	  $(TOP_SHIFT_SDC) --env $(TOP_ECO_ENV)
 
 $(TOP_DIR)/6_3_eco.spef.stamp: $(TOP_DIR)/6_3_eco.odb FORCE
-	@$(STAMP) $@ --files $< flow/top/extract.tcl --env RCX_RULES
+	@$(STAMP) $@ --files $< flow/common/extract.tcl --env RCX_RULES
 
 $(TOP_DIR)/6_4_hold_eco.stamp: $(TOP_DIR)/6_3_eco.spef FORCE
-	@$(STAMP) $@ --files $(TOP_DIR)/6_3_eco.odb $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/hold_eco.tcl flow/common/corners.tcl \
+	@$(STAMP) $@ --files $(TOP_DIR)/6_3_eco.odb $< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/hold_eco.tcl flow/common/vt_recover.tcl flow/common/corners.tcl \
 	  flow/top/endpoint_slack.tcl flow/common/design_setup.tcl $(TOP_SDC_FILES) $(TOP_SHIFT_SDC) --env $(TOP_HOLD_ECO_ENV)
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_hold_eco.odb FORCE
@@ -239,14 +247,14 @@ $(TOP_DIR)/6_2_detail_route.odb: $(TOP_DIR)/6_2_detail_route.stamp
 	$(call run_openroad,flow/top/detail_route.tcl,$(TOP_LOGS)/6_2_detail_route.log,^drc_violations)
 
 $(TOP_DIR)/6_2_detail_route.spef: $(TOP_DIR)/6_2_detail_route.spef.stamp
-	$(call run_openroad,flow/top/extract.tcl,$(TOP_LOGS)/6_2_extract.log,ERROR,\
+	$(call run_openroad,flow/common/extract.tcl,$(TOP_LOGS)/6_2_extract.log,ERROR,\
 	  EXTRACT_DB=$(TOP_DIR)/6_2_detail_route.odb EXTRACT_SPEF=$@)
 
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp
 	$(call run_openroad,flow/top/eco.tcl,$(TOP_LOGS)/6_3_eco.log,^eco:|^drc_violations|^worst)
 
 $(TOP_DIR)/6_3_eco.spef: $(TOP_DIR)/6_3_eco.spef.stamp
-	$(call run_openroad,flow/top/extract.tcl,$(TOP_LOGS)/6_3_extract.log,ERROR,\
+	$(call run_openroad,flow/common/extract.tcl,$(TOP_LOGS)/6_3_extract.log,ERROR,\
 	  EXTRACT_DB=$(TOP_DIR)/6_3_eco.odb EXTRACT_SPEF=$@)
 
 $(TOP_DIR)/6_4_hold_eco.odb: $(TOP_DIR)/6_4_hold_eco.stamp

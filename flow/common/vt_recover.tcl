@@ -1,0 +1,86 @@
+# Threshold recovery: LVT and SLVT cells off the critical paths move to RVT
+#
+# RVT cells have the same footprint and pins, so a swap needs no new
+# placement or routing. Clock tree cells and clock gates keep their flavour,
+# since a change there moves the insertion delay that the other level
+# balances against. Cells swap in rounds, from the most setup slack down;
+# after each round every cell of the round on a path under the margin goes
+# back, until the worst setup slack holds the margin again. The caller sets
+# vt_margin in ps.
+
+set vt_rounds $::env(VT_RECOVER_ROUNDS_PS)
+
+proc vt_target {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_R
+}
+
+proc vt_instance_slack {inst} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Clock network cells, by the names that the clock tree scripts give them
+set vt_clock_cells {}
+foreach inst [get_cells -quiet {clock_* clkbuf_*}] {
+  dict set vt_clock_cells [get_full_name $inst] 1
+}
+
+# Candidates with their slack before any swap
+set vt_candidates {}
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  if {[dict exists $vt_clock_cells $name]} continue
+  set master [get_property $inst ref_name]
+  if {[string match ICG* $master] || [string match TAPCELL* $master] || [string match FILL* $master] || [string match DECAP* $master]} continue
+  set target [vt_target $master]
+  if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} continue
+  lappend vt_candidates [list $inst $name $master $target]
+}
+puts "vt recover: [llength $vt_candidates] candidates, [dict size $vt_clock_cells] clock cells kept"
+
+set vt_swapped 0
+set vt_reverted 0
+foreach floor $vt_rounds {
+  set round {}
+  foreach candidate $vt_candidates {
+    lassign $candidate inst name master target
+    if {[get_property $inst ref_name] ne $master} continue
+    if {[vt_instance_slack $inst] <= $floor} continue
+    replace_cell $inst $target
+    dict set round $name [list $inst $master]
+  }
+
+  # Put back the round's cells on paths under the margin
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max $vt_margin -group_path_count 2000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set back 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $round $name]} {
+          lassign [dict get $round $name] inst master
+          replace_cell $inst $master
+          dict unset round $name
+          incr back
+        }
+      }
+    }
+    incr vt_reverted $back
+    if {!$back} break
+  }
+  incr vt_swapped [dict size $round]
+  puts "vt recover: round above [format %.0f $floor] ps kept [dict size $round] swaps, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
+puts "vt recover: $vt_swapped cells to RVT, $vt_reverted put back"
