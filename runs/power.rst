@@ -310,3 +310,54 @@ tiles' feedthrough rows rest on the top's activity at the tile pins, not on
 a run of a south tile. Fewer strip leaves in the top (213 leaves for 2,483
 registers, 11.7 a leaf), an earlier clock for the top's port registers, and
 gating of the filter pipelines were not tried.
+
+Recovery in release 1.1
+-----------------------
+
+The fixes went in at their causes, on the figures above: the hold cells for
+hold repair, threshold recovery by setup slack on the extracted routes,
+smaller clock leaves, and an LVT upper tile tree. Each tile setting was
+tried in a scratch build from the tile-5 netlist, and the power is sign-off's
+own power check (``signoff run signoff/stc_tile.toml --only power``) on each
+routed tile. Slack is the final stage's on the extracted routes.
+
+========  =================================================  =====  =====  =====  =========  ======
+run       settings                                           mW     setup  hold   insertion  SLVT
+========  =================================================  =====  =====  =====  =========  ======
+tile-5    release 1.0.1: BUFx2 hold buffers, all LVT/SLVT     5.070  +12.9  +4.6   172.7      3.86%
+tile-6a   HB1 to HB4 hold cells (repair stalled at -18.6 ps)  n/a    n/a    n/a    n/a        n/a
+tile-6b   HB2 hold cells, recovery on global routes           n/a    -144.7 +4.2   173.1      2.17%
+tile-6c   HB2 hold cells, recovery on extracted routes        4.803  +4.2   +4.4   173.1      2.57%
+tile-6d   as 6c, tile tree in LVT throughout                  4.707  +1.9   +2.6   191.7      2.24%
+tile-6e   as 6c, leaves BUFx6f                                4.697  +4.7   +4.5   174.1      2.78%
+tile-6f   HB1 hold cells, recovery, leaves BUFx6f             4.710  +10.4  +5.4   177.3      2.63%
+tile-6g   as 6f, root, trunk and branch in LVT                4.646  +10.0  +4.4   189.0      2.94%
+========  =================================================  =====  =====  =====  =========  ======
+
+Setup and hold are in ps at SS and FF, and insertion is the tile's largest
+clock pin to flop delay at SS, whose budget is 200 ps.
+
+- tile-6a: with all four hold cells free, hold repair took HB4xp67, whose
+  75 ps at SS the link and pixel inputs could not afford, and it stopped
+  with 481 endpoints left (``RSZ-0064``, hold -18.6 ps at FF). The flow
+  since frees HB1 and HB2 only, with a second pass of plain buffers.
+- tile-6b: recovery on the global routes' estimate swapped the scan enable's
+  fanout buffers to RVT, and the estimate after each swap did not see their
+  loads. The routed tile missed setup by 144.7 ps, 12,573.6 ps in total.
+  Recovery moved to its own stage on an extraction of the detailed route,
+  where the timing after the swaps is the final timing.
+- tile-6c: HB2 cells cost the inputs 52 to 59 ps each at SS, and setup fell
+  from +12.9 to +4.2 ps before any swap, on ``pix_in[45]`` through two HB2
+  into ``pixel[45]_reg``. tile-6f with HB1 gets back to +10.4 ps.
+- tile-6d: the LVT tree took 0.1 mW off but came to 191.7 ps of the 200 ps
+  budget and left 1.9 ps of setup and 2.6 ps of hold. tile-6g keeps SLVT
+  leaves and puts only the upper stages in LVT, the top's flavour.
+
+The release builds tile-6g's settings (e83050d). The top was tried once in a
+scratch build on tile-6c's views with HB2 hold cells and recovery (top-13a).
+It met timing on the global routes (setup +12.9 ps, hold +4.2 ps at FF, 11,781
+cells against 14,629) but stopped in detailed routing with one M3 spacing
+marker between VSS and the scan enable net of ingress slice 5
+(``Number of violations = 1`` after the last pass). A second detailed route
+kept the marker, and destroying that net's wires first ended in
+``DRT-1231``. The release run places the top again on other tile views.

@@ -101,6 +101,13 @@ sources.VSS = [
   ["M9", 528.128, 26.68], ["M9", 528.128, 91.48], ["M9", 571.328, 26.68], ["M9", 571.328, 91.48],
 ]
 
+# Workload power at TT, 10% below release 1.0.1's 92.5 mW. The figure holds
+# each of the 16 tiles at the tile's own sign-off figure, 4.65 mW a tile in
+# the scratch run of the release's tile settings (5.07 mW in release 1.0.1).
+[[goal]]
+figure = "power_mw"
+max = 83.2
+
 # Planted faults in the top level's behaviour
 [[fault]]
 name = "stall_freeze_fifth_edge"
