@@ -408,12 +408,17 @@ POWER_TILE_ACTIVITY ?= $(POWER_SIGNOFF_DIR)/$(TILE)/activity/activity.tcl
 POWER_TOP_ACTIVITY ?= $(POWER_SIGNOFF_DIR)/cesme_stc/activity/activity.tcl
 POWER_TILE_REPORT ?= $(POWER_SIGNOFF_DIR)/$(TILE)/report.json
 POWER_TOP_REPORT ?= $(POWER_SIGNOFF_DIR)/cesme_stc/report.json
-POWER_WHATIFS_TILE ?= {flops_rvt {* SDFH*_L {_L$$} _R}} {clock_tree_lvt {clock_* *_SL {_SL$$} _L}} \
+# The what-ifs of release 1.0.1's record (runs/power.rst). They name the
+# cells of that layout and fail on a layout without them, so they run only
+# when given as POWER_WHATIFS_TILE and POWER_WHATIFS_TOP.
+POWER_WHATIFS_TILE ?=
+POWER_WHATIFS_TOP ?=
+POWER_WHATIFS_TILE_1_0 := {flops_rvt {* SDFH*_L {_L$$} _R}} {clock_tree_lvt {clock_* *_SL {_SL$$} _L}} \
   {clock_leaf_bufx6f {clock_leaf* BUFx12f_* {^BUFx12f} BUFx6f}} {hold_hb1 {hold* BUFx2_* {^BUFx2} HB1xp67}} \
   {all_lvt_rvt {* *_L {_L$$} _R}} {all_rvt {* *_L {_L$$} _R} {* *_SL {_SL$$} _R}} \
   {flops_clock_hold {* SDFH*_L {_L$$} _R} {clock_* *_SL {_SL$$} _L} {clock_leaf* BUFx12f_* {^BUFx12f} BUFx6f} \
   {hold* BUFx2_* {^BUFx2} HB1xp67}}
-POWER_WHATIFS_TOP ?= {flops_rvt {* SDFH*_L {_L$$} _R}} {clock_tree_rvt {clock_* *_L {_L$$} _R}} \
+POWER_WHATIFS_TOP_1_0 := {flops_rvt {* SDFH*_L {_L$$} _R}} {clock_tree_rvt {clock_* *_L {_L$$} _R}} \
   {strip_leaf_bufx4 {clock_strip_leaf* BUFx8_* {^BUFx8} BUFx4}} {hold_hb1 {hold* BUFx2_* {^BUFx2} HB1xp67}} \
   {all_lvt_rvt {* *_L {_L$$} _R}} {flops_clock_hold {* SDFH*_L {_L$$} _R} {clock_* *_L {_L$$} _R} \
   {clock_strip_leaf* BUFx8_* {^BUFx8} BUFx4} {hold* BUFx2_* {^BUFx2} HB1xp67}}

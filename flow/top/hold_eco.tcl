@@ -146,6 +146,79 @@ set vt_margin $::env(TOP_VT_RECOVER_MARGIN_PS)
 source flow/common/vt_recover.tcl
 post_eco_slack "after threshold recovery"
 
+# Hold on the launch clock path
+# The repair stage's route moves a strip group's clock from its estimate, by
+# 15 ps at FF for the output stage's gen_skew[0] in run top-13, and the data
+# cells of the short paths that it leaves are RVT already. Where hold is
+# still under the margin at FF, the buffers of the launch register's clock
+# path below the strip taps take their slower twin, nearest the register
+# first. A swap stays only if the worst hold at FF rises, the worst setup at
+# SS keeps its target and the worst hold at SS its margin.
+proc worst_slack {check corner} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]]
+}
+
+proc launch_clock_cells {clock_pin} {
+  global block
+  set cells {}
+  set slash [string last / $clock_pin]
+  set name [string map {[ \\[ ] \\]} [string range $clock_pin 0 [expr {$slash - 1}]]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "hold eco: no instance $name"
+  }
+  set iterm [$inst findITerm [string range $clock_pin [expr {$slash + 1}] end]]
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+      continue
+    }
+    if {![regexp {^(clock_delay|clock_strip_leaf|clock_strip_branch|clkbuf_)} $name]} break
+    lappend cells $inst
+    set iterm [$inst findITerm A]
+  }
+  return $cells
+}
+
+set clock_swapped {}
+for {set round 0} {$round < 20} {incr round} {
+  set hold_ff [worst_slack min FF]
+  if {$hold_ff >= $hold_margin} break
+  set path [lindex [find_timing_paths -path_delay min -corner FF -group_path_count 1] 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set slash [string last / $start]
+  if {$slash < 0} break
+  set start [string range $start 0 [expr {$slash - 1}]]/CLK
+  set kept 0
+  foreach inst [launch_clock_cells $start] {
+    set master [[$inst getMaster] getName]
+    set twin [vt_twin $master 1]
+    if {$twin eq ""} continue
+    set setup_ss [worst_slack max SS]
+    set hold_ss [worst_slack min SS]
+    replace_cell [get_cells [$inst getName]] $twin
+    if {[worst_slack min FF] > $hold_ff && [worst_slack max SS] >= min($setup_target, $setup_ss) &&
+        [worst_slack min SS] >= min($hold_margin, $hold_ss)} {
+      lappend clock_swapped [$inst getName]
+      set kept 1
+      break
+    }
+    replace_cell [get_cells [$inst getName]] $master
+  }
+  if {!$kept} break
+}
+puts "hold eco: [llength $clock_swapped] clock cells on launch paths one flavour slower: $clock_swapped"
+post_eco_slack "after clock path swaps"
+
 # The same hold repair in scan shift, with the reset's hold check of the
 # shift constraints (see the repair stage). Setup is not read here, since
 # the shift constraints come on top of the flow's.
