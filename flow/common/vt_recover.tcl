@@ -6,7 +6,8 @@
 # balances against. Cells swap in rounds, from the most setup slack down;
 # after each round every cell of the round on a path under the margin goes
 # back, until the worst setup slack holds the margin again. The caller sets
-# vt_margin in ps.
+# vt_margin in ps, and may set vt_slew_limit in ps: a cell whose output
+# slew is already above it keeps its flavour, since an RVT driver is weaker.
 
 set vt_rounds $::env(VT_RECOVER_ROUNDS_PS)
 
@@ -28,6 +29,17 @@ proc vt_instance_slack {inst} {
   return $worst
 }
 
+proc vt_output_slew {inst} {
+  set worst 0
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # Clock network cells, by the names that the clock tree scripts give them
 set vt_clock_cells {}
 foreach inst [get_cells -quiet {clock_* clkbuf_*}] {
@@ -43,10 +55,14 @@ foreach inst [get_cells *] {
   if {[string match ICG* $master] || [string match TAPCELL* $master] || [string match FILL* $master] || [string match DECAP* $master]} continue
   set target [vt_target $master]
   if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} continue
+  if {[info exists vt_slew_limit] && [vt_output_slew $inst] > $vt_slew_limit} continue
   lappend vt_candidates [list $inst $name $master $target]
 }
 puts "vt recover: [llength $vt_candidates] candidates, [dict size $vt_clock_cells] clock cells kept"
 
+if {[info exists vt_slew_limit]} {
+  set vt_slew_before [sta::max_slew_violation_count]
+}
 set vt_swapped 0
 set vt_reverted 0
 foreach floor $vt_rounds {
@@ -84,3 +100,6 @@ foreach floor $vt_rounds {
   puts "vt recover: round above [format %.0f $floor] ps kept [dict size $round] swaps, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
 puts "vt recover: $vt_swapped cells to RVT, $vt_reverted put back"
+if {[info exists vt_slew_limit] && [sta::max_slew_violation_count] > $vt_slew_before} {
+  error "vt recover: [expr {[sta::max_slew_violation_count] - $vt_slew_before}] more pins over their slew limit"
+}

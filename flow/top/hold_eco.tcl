@@ -143,6 +143,7 @@ post_eco_repair hold "after hold swaps"
 # Threshold recovery
 # Cells with setup slack to spare move to RVT, which only adds hold slack.
 set vt_margin $::env(TOP_VT_RECOVER_MARGIN_PS)
+set vt_slew_limit $::env(TOP_VT_RECOVER_SLEW_PS)
 source flow/common/vt_recover.tcl
 post_eco_slack "after threshold recovery"
 
