@@ -332,6 +332,7 @@ tile-6d   as 6c, tile tree in LVT throughout                  4.707  +1.9   +2.6
 tile-6e   as 6c, leaves BUFx6f                                4.697  +4.7   +4.5   174.1      2.78%
 tile-6f   HB1 hold cells, recovery, leaves BUFx6f             4.710  +10.4  +5.4   177.3      2.63%
 tile-6g   as 6f, root, trunk and branch in LVT                4.646  +10.0  +4.4   189.0      2.94%
+tile-6h   as 6g, then inner logic again at a 5 ps margin      4.640  +5.2   +4.4   189.0      2.82%
 ========  =================================================  =====  =====  =====  =========  ======
 
 Setup and hold are in ps at SS and FF, and insertion is the tile's largest
@@ -352,6 +353,9 @@ clock pin to flop delay at SS, whose budget is 200 ps.
 - tile-6d: the LVT tree took 0.1 mW off but came to 191.7 ps of the 200 ps
   budget and left 1.9 ps of setup and 2.6 ps of hold. tile-6g keeps SLVT
   leaves and puts only the upper stages in LVT, the top's flavour.
+- tile-6h: a second recovery pass on the logic that lies on no port path,
+  outside the registers, at a 5 ps margin, found 222 more cells and saved
+  0.005 mW, and its views still differed from tile-6g's. It was left out.
 
 The release builds tile-6g's settings (e83050d). The top was tried once in a
 scratch build on tile-6c's views with HB2 hold cells and recovery (top-13a).
@@ -361,3 +365,90 @@ marker between VSS and the scan enable net of ingress slice 5
 (``Number of violations = 1`` after the last pass). A second detailed route
 kept the marker, and destroying that net's wires first ended in
 ``DRT-1231``. The release run places the top again on other tile views.
+
+The release: tile-6 and top-13
+------------------------------
+
+The release build from a fresh clone of ``e83050d`` gave tile-6, equal to
+tile-6g (same DEF), and a first top-13 that sign-off's power check put at
+83.549 mW. Two faults of that first top were fixed at their causes before
+its sign-off:
+
+- Hold at FF was -8.4 ps on two scan links from the output stage's
+  ``gen_skew[0]`` into ``gen_entry``. The repair stage had estimated them at
+  +11.6 ps and +12.6 ps; after its route the launch clock came 15 ps earlier
+  and the capture clock 8 ps later, and over the 3,000 nearest hold
+  endpoints the route moved slack by -26 to +11 ps. The data cells of the
+  paths were RVT already, so the hold ECO stage now swaps the launch clock
+  path's buffers below the strip tap to their slower twin, one at a time,
+  while hold rises and setup keeps its target. Three cells (leaf, branch and
+  delay buffer of ``gen_skew[0]``) took hold to +2.2 ps (5338ba0).
+- Sign-off's electrical check then failed three pins at SS, 353 ps against
+  the cells' 320 ps limit, behind ``u_parser.ring_data[6]_reg``, which
+  recovery had made RVT on a long scan link. Recovery at the top now keeps
+  the flavour of a driver whose output slew is over 220 ps, and fails if it
+  leaves more pins over their limit than it found (5d8fe17). Five cells fewer
+  moved, and the check passes.
+
+Sign-off of the release (``make signoff SIGNOFF_FLAGS=--release`` at
+89dc969) measures the cluster at 83.548 mW, 8.92 mW (9.65%) below release
+1.0.1. It passes every check of the top but the goal::
+
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail power_mw: 83.548 (at most 83.2) [open: ...]
+   SIGNOFF FAIL cesme_stc (not signed off): 31 passed; failed: goals; not applicable: frozen, antenna
+
+================================  =========  =========  =======
+group, cluster (mW)               1.0.1      1.1        change
+================================  =========  =========  =======
+clock buffers and inverters       8.574      5.427      -3.147
+clock gates                       0.469      0.474      +0.005
+clock wires                       9.687      9.231      -0.456
+register clock pins               22.956     22.557     -0.399
+register internal, other          10.296     9.783      -0.513
+register outputs                  4.780      4.641      -0.139
+logic                             22.182     20.938     -1.244
+hold buffers                      4.701      2.205      -2.496
+placement buffers                 5.404      5.233      -0.171
+port buffers                      2.831      2.803      -0.028
+other repair buffers              0.084      0.037      -0.047
+leakage                           0.505      0.221      -0.284
+cluster                           92.469     83.549     -8.920
+================================  =========  =========  =======
+
+======================  ======  ======  =======
+unit (mW)               1.0.1   1.1     change
+======================  ======  ======  =======
+tile x 16               81.126  74.329  -6.797
+  input, feedthroughs   10.426  9.541   -0.885
+  vertical filter       17.015  16.291  -0.724
+  window and halo       8.649   8.211   -0.438
+  horizontal filter     24.525  23.279  -1.246
+  coefficient bank      4.149   3.784   -0.365
+  ring node             1.513   1.466   -0.047
+  clock tree            14.850  11.757  -3.093
+top                     11.343  9.220   -2.123
+  ingress               5.797   4.389   -1.408
+  parser, ring master   0.212   0.197   -0.015
+  stall and reset       0.064   0.061   -0.003
+  output stage          1.932   1.812   -0.120
+  clock tree            3.338   2.762   -0.576
+======================  ======  ======  =======
+
+The 1.1 columns are from ``make power-breakdown`` on the first top-13, whose
+figure (83.549 mW) the two fixes above moved by 0.001 mW.
+
+A last attempt at the goal (top-13b, in a scratch clone on the release
+build's tile) gave the top's hold repair HB3xp67 and HB4xp67 as well. Hold
+repair then placed 449 cells at the tree stage where it had placed 1,412,
+and the top ended with setup +23.1 ps and hold +11.4 ps at FF, but sign-off's
+power check read 83.464 mW, only 0.084 mW below top-13. Its breakdown was
+not run, so where the hold cells' expected saving went was not traced. All
+three attempts miss 83.2 mW,
+and ``signoff/pending`` lists the goal with the best figure of the release.
+What is left is mostly the registers' clock pins and the clock wires of
+registers that are clocked in every cycle, the multipliers and the 960-bit
+ingress. The next steps change the RTL (finer clock gating of the filter
+pipelines, a row strap so that the feedthroughs with a constant input can
+be gated, 0.77 mW of clock pins) or need another layout of both levels
+(LVT tile leaves, 0.1 mW a tile).

@@ -85,6 +85,28 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,878.2
      - 13,269 and 13,237 fill
      - :doc:`top_views`
+   * - tile-6a to 6h
+     - stc_tile
+     - scratch builds of the power settings from tile-5's netlist, to GDS; power by sign-off's power check
+     - -144.7 to +10.4
+     - see record
+     - +2.6 to +5.4 at FF
+     - 0
+     - 0 (router)
+     - not kept
+     - 13,055 to 13,266
+     - :doc:`power`
+   * - tile-6
+     - stc_tile
+     - release build of tile-6g's settings (same DEF), sign-off PASS with --record
+     - +7.3
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,855.4
+     - 13,266 and 13,478 fill
+     - :doc:`power`
    * - top-2
      - cesme_stc
      - routed, extracted, GDS
@@ -206,3 +228,36 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,858.0
      - 14,629 and 46,700 fill
      - :doc:`top_views`
+   * - top-13a
+     - cesme_stc
+     - scratch build on tile-6c's views with HB2 hold cells and recovery; stopped in detailed route on one marker
+     - +12.9 (global route)
+     - 0
+     - +4.2 at FF (global route)
+     - 0
+     - 1 (router, M3 spacing)
+     - not kept
+     - 11,781 at global route
+     - :doc:`power`
+   * - top-13
+     - cesme_stc
+     - release build on tile-6's views; sign-off under the release bars passes every check but the power goal
+     - +20.0
+     - 0
+     - +2.2 at FF (scan link from ``gen_skew[0]``)
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,666.6
+     - 12,208 and 47,833 fill
+     - :doc:`power`
+   * - top-13b
+     - cesme_stc
+     - as top-13 with HB3 and HB4 hold cells, in a scratch clone; power 83.464 mW, not signed off
+     - +23.1 (final stage)
+     - 0
+     - +11.4 at FF (final stage)
+     - 0
+     - 0 (router)
+     - not kept
+     - 11,218
+     - :doc:`power`

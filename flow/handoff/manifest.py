@@ -14,7 +14,7 @@ CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 # What each file holds, by name. A file that matches none stops the manifest,
 # so the table follows the hand-off.
 CONTENTS = [
-    (r"(\w+)\.gds", "{0} layout as signed off, with filler, decap and tap cells and no metal fill"),
+    (r"(\w+)\.gds", "{0} layout of the final database, with filler, decap and tap cells and no metal fill"),
     (r"(\w+)\.lef", "{0} abstract: signal and supply pins, obstructions on every layer it uses"),
     (r"(\w+)_(ss|tt|ff)\.lib", "{0} timing view at {1}"),
     (r"(\w+)_(ss|tt|ff)_early\.lib", "{0} timing view at {1} for the early analysis: earliest clock to output, "

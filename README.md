@@ -10,58 +10,60 @@ hardened once and placed 16 times under the top level (`cesme_stc`).
 
 ![Routed top level: 16 tiles in two rows, the north strip with the ingress and parser, the south strip with the output stage](runs/cesme_stc_route.png)
 
-Release 1.0.1 (`doc/release_notes.rst`) is signed off: both levels give
-**SIGNOFF PASS** under the release bars from the installed `signoff`
-command, the tile (run tile-5) and the top with the 16 tile views at full
-size (run top-12), in both modes at SS, TT and FF. The flat cluster, with
-the tile netlist in all 16 tiles, meets every target that `signoff` does
-not measure, on the same databases. What is still open is listed under
-Open items.
+Release 1.1 (`doc/release_notes.rst`) recovers workload power and adds
+timing views for the early analysis. The tile (run tile-6) gives **SIGNOFF
+PASS** under the release bars from the installed `signoff` command. The top
+with the 16 tile views at full size (run top-13) passes every check but its
+new goal: the cluster draws 83.5 mW on the workload at TT, 9.6% below
+release 1.0.1's 92.5 mW, and the goal of at most 83.2 mW stands open in
+`signoff/pending`. Under the release bars the top therefore gives SIGNOFF
+FAIL, with the goal as its only failed check (31 passed), and it is not
+signed off. The flat cluster, with the tile netlist in all 16 tiles, meets
+every target that `signoff` does not measure, on the same databases. What
+is still open is listed under Open items.
 
 ## Targets and results
 
-Figures are from runs tile-5 and top-12. Sign-off figures are from
-`runs/signoff.csv`, written by `signoff run --record` on the build of
-commit `65e245d` and committed in `5ef3a35`, and cluster figures from the
-own checks on the same databases. The release build (a fresh clone of
-commit `65e245d` built from an empty build folder with `make all`, then
-`make signoff SIGNOFF_FLAGS=--release` at commit `5ef3a35`, which adds only
-the record) gave the same layout (equal DEF and netlists), every figure
-above, and the verdicts in `doc/release_notes.rst`. Slack is at SS with 5% derates and
-27 ps setup uncertainty, hold at FF with 10 ps.
+Figures are from runs tile-6 and top-13, the release build: a fresh clone
+of commit `e83050d` built from an empty build folder, brought up to commit
+`89dc969` by the stages whose inputs changed, and judged there by `make
+signoff SIGNOFF_FLAGS=--release`. Sign-off figures are from
+`runs/signoff.csv`, written by `signoff run --record` on that build, and
+cluster figures from the own checks on the same databases. Slack is at SS
+with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, tile | slack >= 0 at 889 ps, SS | +13.8 ps | tile-5, sign-off |
-| hold, tile | slack >= 0 at FF | +4.6 ps | tile-5, sign-off |
-| setup, top | slack >= 0 in every mode and corner | +39.8 ps (func SS) | top-12, sign-off |
-| hold, top | slack >= 0 in every mode and corner | +6.2 ps at FF in both modes (scan path into `tile_stall[1]_reg`), +13.7 ps TT, +24.1 ps SS | top-12, sign-off |
-| flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +30.0 ps func SS, +208.3 ps FF; hold +20.2 ps SS, +4.6 ps FF | top-12 and tile-5, `make check-flat-timing` |
-| flat timing by path class | every class positive | 16 classes; worst setup +30.0 ps (multiplier stages), worst hold +4.6 ps at FF (scan chains) (`runs/flat_classes.rst`) | top-12 and tile-5, `make check-flat-classes` |
-| clock insertion, clock pin to any flop | at most 595 ps | 459.4 ps at SS, 299.9 ps at FF, flat | top-12 and tile-5, `make check-clock-tree` |
-| clock skew, flat cluster | at most 100 ps | 49.2 ps at SS, 40.7 ps at FF | same |
-| adjacent tiles' clock-pin arrival | at most 15 ps | 13.3 ps at SS, 6.5 ps at FF | same |
-| SLVT share | at most 25% of cells | 3.86% tile, 0.07% top, 3.61% flat | top-12 and tile-5, `make check-slvt` |
-| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival, 407.9 ps at SS and 256.8 ps at FF after the clock pin; sign-off passes | top-12, sign-off |
-| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-12, `make own-floorplan` |
-| outline | 70,370.0 um2 at most, about 5:1 | 593.688 x 118.530 um, 70,369.8 um2, 5.01 | top-12 |
-| tile outline | 3,085.0 um2 at most | 64.920 x 47.520 um, 3,085.0 um2 | tile-5 |
+| setup, tile | slack >= 0 at 889 ps, SS | +7.3 ps | tile-6, sign-off |
+| hold, tile | slack >= 0 at FF | +4.4 ps | tile-6, sign-off |
+| setup, top | slack >= 0 in every mode and corner | +20.0 ps (func SS) | top-13, sign-off |
+| hold, top | slack >= 0 in every mode and corner | +2.2 ps at FF (scan link from the output stage's `gen_skew[0]`) | top-13, sign-off |
+| flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.0 ps func SS, +199.9 ps FF; hold +13.1 ps SS, +2.2 ps FF | top-13 and tile-6, `make check-flat-timing` |
+| flat timing by path class | every class positive | 16 classes; worst setup +10.0 ps (multiplier stages), worst hold +2.2 ps at FF (scan chains) (`runs/flat_classes.rst`) | top-13 and tile-6, `make check-flat-classes` |
+| clock insertion, clock pin to any flop | at most 595 ps | 471.9 ps at SS, 301.1 ps at FF, flat | top-13 and tile-6, `make check-clock-tree` |
+| clock skew, flat cluster | at most 100 ps | 58.5 ps at SS, 41.4 ps at FF | same |
+| adjacent tiles' clock-pin arrival | at most 15 ps | 7.4 ps at SS, 8.0 ps at FF | same |
+| SLVT share | at most 25% of cells | 2.94% tile, 0.04% top, 2.78% flat | top-13 and tile-6, `make check-slvt` |
+| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival; sign-off passes | top-13, sign-off |
+| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-13, `make own-floorplan` |
+| outline | 70,370.0 um2 at most, about 5:1 | 593.688 x 118.530 um, 70,369.8 um2, 5.01 | top-13 |
+| tile outline | 3,085.0 um2 at most | 64.920 x 47.520 um, 3,085.0 um2 | tile-6 |
 | tile starting utilization | 58% | 58.0% | tile-3 |
-| placed cells | about 360,000 planned | 226,933 without fill (16 x 13,269 in the tiles, 14,629 in the top, taps included), 485,425 with filler and decap cells | tile-5, top-12 |
-| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-12 |
-| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-5, top-12 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile within 1%; top 1.11% VDD, 1.16% VSS at the specification's feed points | tile-5, top-12, sign-off |
-| power | none stated | 92.5 mW for the cluster, 5.07 mW a tile (workload, TT) | top-12, sign-off |
-| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-12, `make check-links` |
-| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-12, `make check-pins` |
-| scan chains | at most 1,000 flops | tile 835 and 834, top 587, 588, 652 and 653; all 36 shift 64 bits in simulation of the routed netlists | tile-5, top-12, `make check-scan` |
+| placed cells | about 360,000 planned | 224,464 without fill (16 x 13,266 in the tiles, 12,208 in the top, taps included), 487,945 with filler and decap cells | tile-6, top-13 |
+| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-13 |
+| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-6, top-13 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.01% VDD, 1.06% VSS at the specification's feed points | tile-6, top-13, sign-off |
+| power, workload at TT (goal of release 1.1) | at most 83.2 mW for the cluster, 10% below release 1.0.1 | 83.5 mW, 4.65 mW a tile and 9.22 mW in the top (release 1.0.1: 92.5 mW, 5.07 mW a tile, runs tile-5 and top-12); open | top-13 and tile-6, sign-off; `make power-breakdown` (`runs/power.rst`) |
+| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-13, `make check-links` |
+| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-13, `make check-pins` |
+| scan chains | at most 1,000 flops | tile 835 and 834, top 586, 587, 653 and 654; all 36 shift 64 bits in simulation of the routed netlists | tile-6, top-13, `make check-scan` |
 | throughput | at least 0.95 beats per cycle | 0.9956 | testbench workload |
 | testbench, coverage | every run passes, 90% lines and branches | every run passes; top 100% lines, 99.4% branches; tile 100% and 100% | sign-off |
 | mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | sign-off |
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
-| hand-off views | equal to a fresh build | 5 of 5 top views, 7 of 7 tile views | sign-off, `rebuilt` |
-| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc within 0.001 ps at SS and FF, both levels | top-12, tile-5, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | every one of the 720 windows checked by 21 runs (the default draw and 20 further seeds), no marker outside the stock classes | top-12, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | sign-off, `rebuilt` |
+| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views within 0.001 ps at SS and FF, both levels | top-13, tile-6, `make check-handoff-liberty` |
+| DRC windows of the top | every window checked once | 279 of 720 windows checked by 3 runs (the default draw of the release sign-off and seeds 87316 and 133161), no marker outside the stock classes; 441 open | top-13, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -87,13 +89,17 @@ with pytest, and the ASAP7 platform under `$FLOW_HOME`.
 - `make signoff` rebuilds every level, runs `signoff` on each and every own
   check (flat timing and timing by path class, clock insertion and skew,
   SLVT share, neighbour links, pin alignment, floorplan targets, scan shift,
-  four-state reset, Liberty views against each level's own timing), and
-  lists every step that failed.
+  four-state reset, late and early Liberty views against each level's own
+  timing, the power breakdown against sign-off's figure), and lists every
+  step that failed.
   `SIGNOFF_FLAGS="--release"` applies the release bars.
 - `make handoff` writes the hand-off views of both levels into
   `build/handoff` with a manifest of sizes and SHA-256 (`doc/integration.rst`
   lists them), and `make handoff-commit` copies the reviewable ones into
   `views/`, which sign-off holds to a fresh build.
+- `make power-breakdown` prices both levels by group, unit and idle
+  clocking on the workload's activity from their sign-off runs
+  (`runs/power.rst`).
 - `make drc-seeds` plans `--seed` values whose draws of sign-off's DRC
   windows together cover the top's die, and `make drc-windows
   DRC_SEEDS="..."` runs sign-off's DRC with each and tables the windows that
@@ -134,42 +140,48 @@ For the first three, the only trace is in `m_axis_tdata` while
 - `doc/interface.rst`: ports, registers and behaviour at the ports.
 - `doc/integration.rst`: notes for placing the cluster in a chip, with the
   measured figures that the neighbours need.
-- `doc/release_notes.rst`: what release 1.0.1 holds and what it leaves open.
+- `doc/release_notes.rst`: what releases 1.1 and 1.0.1 hold and what they leave open.
 - `doc/design_review.rst`: findings of the plan's review and their tests.
 - `doc/pin_plan.rst` and `doc/pin_plan.csv`: the tile pin plan, generated by
   `flow/tile/pin_plan_doc.py` and `flow/handoff/pin_plan_table.py`.
-- `views/`: LEF, Liberty and SDC of both levels, written by
+- `views/`: LEF, late and early Liberty and SDC of both levels, written by
   `make handoff-commit`.
 - `runs/`: the table of runs and their records.
 
 ## Open items
 
-- Sign-off on paths that start at a tile output (links, row feedthroughs,
-  results) reads 6 to 18 ps (median) better than flat timing in top-12, at
-  SS for setup and at FF for hold. The tile views no longer carry the tile's
-  own port load, which moved the gap by about 5 ps at FF and 10 ps at SS,
-  and what is left comes from what a Liberty view of a block can hold: a
-  lumped-load arc where the tile's port buffer drives a long strip net,
-  check arcs that sign-off does not derate, and one clock-to-output table an
-  arc, filled with the latest value (the tile's earliest is up to 10.6 ps
-  earlier at FF). Flat timing is the check of these paths, and their least
-  margin there is +25.4 ps of hold and +451.3 ps of setup
-  (`runs/top_views.rst`).
-- The Liberty views of both levels hold the latest clock to output only.
-  `make check-handoff-liberty` lists the gap to the earliest and does not
-  judge it: up to 22.0 ps (tile) and 41.4 ps (top) at SS, 10.6 ps and
-  27.7 ps at FF, on the hand-off files of tile-5 and top-12
-  (`doc/integration.rst`, Open items). Hold read from the views at those
-  outputs is optimistic by that much. Views for the early analysis alone
-  were not written.
+- The goal of release 1.1, at most 83.2 mW for the cluster on the workload
+  at TT, is missed by 0.35 mW (83.548 mW, top-13 and tile-6), and stands in
+  `signoff/pending`. Hold cells, threshold recovery by setup slack and
+  smaller or LVT clock buffers took 8.9 mW off; the attempts and what each
+  gave are in `runs/power.rst`. What is left is mostly the clock pins and
+  clock wires of registers clocked in every cycle, the multipliers and the
+  960-bit ingress. The next steps there change the RTL (finer clock gating
+  of the filter pipelines, a strap that tells a tile its row so that the
+  feedthrough with a constant input can be gated, 0.77 mW of clock pin
+  power) or need another layout of both levels (LVT tile leaves, larger hold
+  cells on the top's stream inputs).
 - The repair stage routes every signal net again, and from its last timing
-  to the final wires hold moves by -6.9 to +9.1 ps in top-12. A selective
-  route that kept 14,452 of 16,121 nets and 441 of 497 clock nets as they
-  were, tried on top-11's databases, moved hold just as much (-8.0 to
-  +6.1 ps), since the movement comes from the clock nets that the stage
-  changes and their coupling to the spine (`runs/top_views.rst`). It was
-  not taken into the flow. The last stage times the final wires, and it and
-  sign-off agree within 1 ps.
+  to the final wires hold moved by -26 to +11 ps in top-13, mostly through
+  the clocks of the strip groups whose delay buffers the stage changes. The
+  last stage now swaps buffers of the launch clock path to their slower twin
+  where hold is still short, which closed the two scan links of the output
+  stage that the route left at -8.4 ps, and the top's hold margin is
+  +2.2 ps. Routing and extracting the changed clock nets before the stage's
+  hold repair would remove the cause; it was not done.
+- Sign-off on paths that start at a tile output (links, row feedthroughs,
+  results) reads better than flat timing, since a Liberty view of a block
+  holds a lumped-load arc where the tile's port buffer drives a long strip
+  net, check arcs that sign-off does not derate, and, with one view a corner
+  in the top's configuration, the tile's latest clock to output only (the
+  early view is for an integrator's own timer). Flat timing is the check of
+  these paths (`runs/top_views.rst` for top-12).
+- Sign-off's DRC has checked 279 of the new top's 720 windows, with the
+  default draw of the release sign-off and seeds 87316 and 133161, and none
+  of the three runs found a marker outside the stock classes
+  (`runs/drc_windows.txt`). `make drc-seeds` plans 21 seed runs to reach
+  every window, at about 125 CPU minutes each, and the other 18 were not
+  run for this release. Release 1.0.1's top (top-12) had all 720 checked.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
   TLAST beat in the second skid entry. The fault that freezes the stall on
