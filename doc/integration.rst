@@ -8,11 +8,16 @@ of results a cycle. This document gives what the engineer who places the
 macro between them needs: pins, supplies, clock, port budgets, reset, scan and
 configuration, and the figures measured on the layout.
 
-Every figure below is from the final databases of run top-12 (top level) and
-run tile-5 (tile), unless it names another run. Tile-5 is the layout of run
-tile-4 with timing views written without the tile's own port load, and
-top-12 was built on those views. `Renewing the figures`_ gives the make
-target for each.
+Every figure below is from the final databases of release 1.1, run top-13
+(top level) and run tile-6 (tile), unless it names another run. Both come
+from the release build, judged by ``make signoff`` with the release bars.
+Tile-6 repairs hold with the kit's RVT hold cell HB1xp67 and moves cells
+with setup slack to spare from LVT and SLVT to RVT. Top-13 was built on
+tile-6's views with a recovery to RVT of its own. Its hold repair may take
+HB1xp67 and HB2xp67, and it placed 3,897 HB2xp67. A few figures come from
+commands that were not run on top-13. They are marked as figures of run
+top-12 (release 1.0.1) and were not renewed. `Renewing the figures`_ gives
+the make target for each.
 
 Outline and pins
 ----------------
@@ -23,7 +28,9 @@ pin is on the east or west edge. Signals are routed up to M7 inside the
 macro, and M8 and M9 carry only supply.
 
 Positions are pin centres along the edge (x, in um) as printed by
-``make handoff-pin-table`` from the routed top of run top-12.
+``make handoff-pin-table`` from the routed top of run top-12. The pins did
+not move in release 1.1, and the hand-off LEF of run top-13 holds the same
+positions.
 
 =================  =========  ====  =====  =====  ==================
 pins               direction  bits  edge   layer  position (um)
@@ -84,8 +91,8 @@ Supply
 VDD and VSS each have 14 vertical M9 straps, 1.6 um wide, at a pitch of
 43.2 um, from y = 1.071 um to 117.480 um (VDD) and 117.459 um (VSS). Their
 centres are at x = 13.328 + 43.2n um for VDD and
-x = 9.728 + 43.2n um for VSS, n = 0 to 13 (``make handoff-pin-table``,
-run top-12).
+x = 9.728 + 43.2n um for VSS, n = 0 to 13 (``make handoff-pin-table`` on
+run top-12, and the same in the hand-off LEF of run top-13).
 
 The chip feeds each strap from its supply bumps. The static drop of the
 top level was measured with one feed point on every strap at two heights,
@@ -111,14 +118,15 @@ The 3% limit on static drop per rail is shared out as 1% inside the tile and
 corner with the activity of the testbench's workload run.
 
 =====  ================  =================  ==========================
-rail   tile (tile-5)     top (top-12)       sum of the two
+rail   tile (tile-6)     top (top-13)       sum of the two
 =====  ================  =================  ==========================
-VDD    0.40% (2.78 mV)   1.11% (7.79 mV)    1.51%
-VSS    0.43% (2.99 mV)   1.16% (8.11 mV)    1.59%
+VDD    0.36% (2.54 mV)   1.01% (7.09 mV)    1.38%
+VSS    0.37% (2.62 mV)   1.06% (7.39 mV)    1.43%
 =====  ================  =================  ==========================
 
-The cluster draws 92.5 mW on that workload at TT, 5.07 mW of it in each
-tile (sign-off of top-12 and tile-5).
+The cluster draws 83.548 mW on that workload at TT, 4.646 mW of it in each
+tile and 9.22 mW in the top's own cells (sign-off of top-13 and tile-6).
+Release 1.1's goal of at most 83.2 mW is not met and stays open.
 
 Clock
 -----
@@ -130,7 +138,7 @@ asynchronous crossing but ``rst_n``.
 
 The insertion delay was measured on the flat cluster, with the tile netlist
 and its extracted parasitics in all 16 tiles, by ``make check-clock-tree-SS``
-and ``make check-clock-tree-FF`` on the databases of runs top-12 and tile-5.
+and ``make check-clock-tree-FF`` on the databases of runs top-13 and tile-6.
 It covers all 29,187 flops (26,704 in the tiles, 2,483 in the top's strips).
 "Late" is the arrival with the 5% late derate, as the 595 ps limit is
 checked. "Midway" is halfway between the early and the late arrival, as
@@ -139,24 +147,29 @@ skew and the port budgets are counted.
 =================================================  ========  ========
 figure (ps, from the edge at the ``clk`` pin)      SS        FF
 =================================================  ========  ========
-insertion, late: least                             404.8     256.0
-insertion, late: mean                              432.8     280.2
-insertion, late: most (limit 595)                  459.4     299.9
-insertion, midway: least                           377.7     239.0
-insertion, midway: mean                            402.3     261.5
-insertion, midway: most                            426.9     279.7
-skew, midway (limit 100)                           49.2      40.7
-top level's own flops, midway: mean                407.9     256.8
-clock pin to the tile clock pins, most             296.3     197.2
-adjacent tiles' clock pins apart (limit 15)        13.3      6.5
+insertion, late: least                             407.1     256.2
+insertion, late: mean                              442.5     281.8
+insertion, late: most (limit 595)                  471.9     301.1
+insertion, midway: least                           378.4     239.1
+insertion, midway: mean                            410.9     262.9
+insertion, midway: most                            437.0     280.5
+skew, midway (limit 100)                           58.5      41.4
+top level's own flops, midway: mean                411.6     258.6
+clock pin to the tile clock pins, most             294.3     196.1
+tile clock pin to the tile's flops, most           177.2     105.6
+adjacent tiles' clock pins apart (limit 15)        7.4       8.0
 =================================================  ========  ========
 
-At SS the earliest flop is in tile 13's ring node
-(``gen_tile[13].u_tile/u_ring_node.address[3]_reg``) and the latest in the
-ingress (``u_ingress.gen_slice[5].pixel_valid_reg``). At FF the earliest is in
-the ingress (``u_ingress.gen_slice[7].skew_data[59]_reg``) and the latest in
-tile 4's horizontal filter
+At SS the earliest flop is in tile 7's coefficient bank
+(``gen_tile[7].u_tile/u_coefficient_bank.pass[3].tap_register[1].value[2]_reg``)
+and the latest in skid entry 2 of the output stage
+(``u_output_stage.gen_entry[2].value[135]_reg``). At FF the earliest is the
+same register in tile 8 and the latest in tile 4's horizontal filter
 (``gen_tile[4].u_tile/u_horizontal_filter.u_dot_product.pair_flags[1]_reg``).
+
+Inside the tile the clock passes an LVT root buffer, LVT trunk and branch
+buffers and one of 85 SLVT BUFx6f leaves (tile-6). The specification
+budgets 200 ps from the tile's clock pin to its flops.
 
 The top's timing views (``views/cesme_stc_ss.lib`` and ``_ff.lib``) are
 written from the flat cluster, with the tile's hand-off netlist and
@@ -165,26 +178,26 @@ their clock tree path attributes count the tiles' own insertion. They are
 timed without derates, as a view must be, so they lie between the early and
 late figures above. ``make check-handoff-liberty`` measures the same
 attributes on the flat cluster by path reports, and the two agree within
-0.001 ps (top-12).
+0.001 ps (top-13).
 
 ============================================  ====================  ====================
 clock tree path (ps, from the ``clk`` pin)    view, SS              view, FF
 ============================================  ====================  ====================
-least, rising and falling edge                360.4 and 380.7       229.6 and 240.7
-most, rising and falling edge                 427.0 and 449.9       280.7 and 298.1
+least, rising and falling edge                359.6 and 378.1       229.5 and 242.5
+most, rising and falling edge                 438.9 and 456.5       281.9 and 299.4
 ============================================  ====================  ====================
 
-For comparison, the flat cluster with derates reads 377.7 to 426.9 ps midway
-at SS and 239.0 to 279.7 ps at FF, and 459.4 ps and 299.9 ps at the latest.
+For comparison, the flat cluster with derates reads 378.4 to 437.0 ps midway
+at SS and 239.1 to 280.5 ps at FF, and 471.9 ps and 301.1 ps at the latest.
 Views written from the top's own database, as before release 1.0.1, left the
 tiles' insertion out (280.9 ps at most at SS).
 
 The port budgets count from the top level's own mean (see `Port budgets`_),
 so the chip's clock tree should clock the line store's and the next stage's
-registers at this interface 407.9 ps after the edge at the ``clk`` pin at SS
-and 256.8 ps after it at FF. The strips' registers are clocked late enough
+registers at this interface 411.6 ps after the edge at the ``clk`` pin at SS
+and 258.6 ps after it at FF. The strips' registers are clocked late enough
 that this mean and the mean over every flop of the cluster agree. The latter
-is 5.6 ps earlier at SS and 4.7 ps later at FF.
+is 0.7 ps earlier at SS and 4.3 ps later at FF.
 
 Timing views
 ------------
@@ -210,24 +223,25 @@ A timer that takes a pair of libraries for the late and early analysis takes
 them the same way. With the late view alone, hold on the paths that start at
 the macro's outputs is optimistic by the gap between the two. The table gives
 that gap for every arc that differs, measured on the final databases of runs
-top-12 and tile-5.
+top-13 and tile-6 (``make handoff`` and ``make check-handoff-liberty``).
 
 ======  ======  =========================================  ===============
 level   corner  clock to output, earliest before latest    input to output
 ======  ======  =========================================  ===============
-tile    SS      14.5 to 22.0 ps (``bwd_halo_out[13]``)     none
-tile    FF      7.6 to 10.6 ps (``bwd_halo_out[4]``)       none
-macro   SS      21.8 to 41.4 ps (``m_axis_tlast``)         18.9 to 35.7 ps
-macro   FF      11.3 to 27.7 ps (``m_axis_tlast``)         9.0 to 17.3 ps
+tile    SS      16.3 to 24.9 ps (``bwd_halo_out[4]``)      none
+tile    FF      8.0 to 11.7 ps (``bwd_halo_out[4]``)       none
+macro   SS      23.6 to 98.3 ps (``m_axis_tlast``)         25.0 to 66.6 ps
+macro   FF      11.3 to 48.4 ps (``m_axis_tlast``)         11.5 to 30.7 ps
 ======  ======  =========================================  ===============
 
 The pin named is the one with the largest gap. On the tile's
-``bwd_halo_out[13]`` the same register launches both, and the gap comes from
-OpenSTA's early analysis, which takes the low end of each pin's capacitance
-range in the cell library. The macro's input-to-output arcs are the paths
-from ``rst_n`` and ``test_mode`` to ``s_axis_tready``, ``m_axis_tvalid`` and
-``m_axis_tlast``. The early view's clock tree paths are the late view's least
-values above (360.4 and 380.7 ps at SS, 229.6 and 240.7 ps at FF).
+``bwd_halo_out[4]`` the same register launches both. On tile-5 such a gap
+came from OpenSTA's early analysis, which takes the low end of each pin's
+capacitance range in the cell library, and it was not traced again on
+tile-6. The macro's input-to-output arcs are the paths from ``rst_n`` and
+``test_mode`` to ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast``.
+The early view's clock tree paths are the late view's least values above
+(359.6 and 378.1 ps at SS, 229.5 and 242.5 ps at FF).
 
 ``write_timing_model`` has no early mode. ``make handoff`` therefore writes
 the late view again in a session of its own for each level and corner,
@@ -237,9 +251,10 @@ view equals the one handed off, so the two always pair. ``make
 check-handoff-liberty`` compares each early view at SS and FF with the
 earliest arrivals of OpenSTA's path reports on the level itself, as it does
 the late view with the latest, within the same tolerances of 2.5 ps (tile)
-and 5 ps (macro). On top-12 and tile-5 all 1,058 arcs of the tile and all
-4,490 of the macro agree within 0.001 ps, at both corners. The TT views are
-not compared.
+and 5 ps (macro). On top-13 and tile-6 all 1,058 arcs of the tile and all
+4,490 of the macro agree at both corners, in the late and in the early
+view, and the largest difference that the check prints is 0.00 ps. The TT
+views are not compared.
 
 Port budgets
 ------------
@@ -273,29 +288,29 @@ The budgets count from the mean clock arrival at the top level's own
 registers, midway between early and late, at each corner. Sign-off computes
 that mean with the tiles as their Liberty views and makes the register nearest
 to it the reference pin of every input and output delay. In the sign-off of
-top-12 the mean was 407.9 ps at SS,
-311.1 ps at TT and 256.8 ps at FF after the edge at the ``clk`` pin, and the
-flat session above reads the same 407.9 ps and 256.8 ps on top-12. At SS, for
-example, a pixel bit is timed as reaching its pin 355 ps after the reference
-register's clock, which is about 407.9 + 355 = 762.9 ps after the edge at the
-``clk`` pin, midway between early and late. The line store meets that when its
-launching register is clocked with the top level's mean and its
-clock-to-output and wire fit in 355 ps. The registers at the ports lie within
-19.0 ps of the mean at SS and 13.8 ps at FF (sign-off limit 44.45 ps, top-12).
+top-13 the mean was 411.6 ps at SS, 313.6 ps at TT and 258.6 ps at FF after
+the edge at the ``clk`` pin, and the flat session above reads the same
+411.6 ps and 258.6 ps on top-13. At SS, for example, a pixel bit is timed as
+reaching its pin 355 ps after the reference register's clock, which is about
+411.6 + 355 = 766.6 ps after the edge at the ``clk`` pin, midway between
+early and late. The line store meets that when its launching register is
+clocked with the top level's mean and its clock-to-output and wire fit in
+355 ps. The registers at the ports lie within 14.2 ps of the mean at SS and
+11.4 ps at FF (sign-off limit 44.45 ps, top-13).
 
 Flat timing counts the same budgets from the mean over every flop of the
-cluster. In functional mode the flat cluster meets setup at SS by +30.0 ps,
-inside the tiles' vertical filter multipliers, and hold at FF by +4.6 ps, on
-a tile's own scan path (top-12, ``make check-flat-timing``). The worst port
-path, ``m_axis_tready`` into the enable of the output stage's clock gate
-copy, reads +43.9 ps of setup at SS flat.
+cluster. In functional mode the flat cluster meets setup at SS by +10.0 ps,
+inside the tiles' horizontal filter multipliers, and hold at FF by +2.2 ps,
+on the top's scan path from ``u_output_stage.gen_skew[0].value[4]_reg`` into
+``u_output_stage.gen_entry[2].value[100]_reg`` (top-13 and tile-6,
+``make check-flat-timing``). The worst port path, ``m_axis_tready`` into the
+enable of the output stage's clock gate, reads +21.0 ps of setup at SS flat.
 
-Sign-off of top-12 reads a worst setup slack of +39.8 ps, on that same
+Sign-off of top-13 reads a worst setup slack of +20.0 ps, on that same
 ``m_axis_tready`` path in functional mode at SS, and a worst hold slack of
-+6.2 ps at FF in both modes, on the scan path from
-``u_ingress.gen_slice[1].skew_valid_reg`` into ``tile_stall[1]_reg``.
-``rst_n`` into ``reset_reg`` through the test-mode bypass in scan shift reads
-+18.1 ps at FF.
++2.2 ps at FF in both modes, on the same scan path from the output stage's
+``gen_skew[0]``. ``rst_n`` into ``reset_reg`` through the test-mode bypass in
+scan shift reads +21.7 ps at FF.
 
 Reset
 -----
@@ -320,7 +335,7 @@ every register to its reset value. The stages behind the synchronizer, the
 minimum length and the reason for it are in the specification, under Reset
 pipeline. The testbench's reset run (``+test=reset``) applies resets of
 exactly 4 edges in mid-traffic, falling at several points within a cycle,
-and passed in the sign-off of top-12, on the RTL and on the final netlist.
+and passed in the sign-off of top-13, on the RTL and on the final netlist.
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
 internal reset directly.
 
@@ -338,10 +353,10 @@ chain       flops of                    flops  scan_out    scan_in x (um)  scan_
 ==========  ==========================  =====  ==========  ==============  ===============
 ``2k``      tile ``k``                  835    inverted    see below       see below
 ``2k+1``    tile ``k``                  834    true        see below       see below
-32          top, east half              587    inverted    295.980         297.420
-33          top, east half              588    true        295.692         297.708
-34          top, west half              652    true        295.404         297.996
-35          top, west half              653    inverted    295.116         298.284
+32          top, east half              586    true        295.980         297.420
+33          top, east half              587    inverted    295.692         297.708
+34          top, west half              653    inverted    295.404         297.996
+35          top, west half              654    true        295.116         298.284
 ==========  ==========================  =====  ==========  ==============  ===============
 
 Tile ``k``'s pair of scan pins sits above the tile's column. For the north
@@ -359,12 +374,12 @@ at the centre of the south strip. Chains 32 and 33 cover the east half of
 the strips and chains 34 and 35 the west half.
 
 The chain lengths are those of the stitch listings of both levels (runs
-tile-5 and top-12), 29,184 scan flops in all. The longest chain needs 835
+tile-6 and top-13), 29,184 scan flops in all. The longest chain needs 835
 shift cycles, 8.35 us at 100 MHz. ``make check-scan-flat`` on the routed
-netlists of tile-5 and top-12 shifted 64 bits through every one of the 36
+netlists of tile-6 and top-13 shifted 64 bits through every one of the 36
 chains, with the tile netlist in every tile, and gave the same lengths and
-the polarities above. Sign-off of top-12 timed the shift mode with a setup
-slack of +7,312 ps at SS and a hold slack of +6.2 ps at FF.
+the polarities above. Sign-off of top-13 timed the shift mode with a setup
+slack of +7,215 ps at SS and a hold slack of +2.2 ps at FF.
 
 Straps and configuration
 ------------------------
@@ -402,8 +417,7 @@ Known risks
 
 The specification names four known risks (Known risks). The table gives the
 worst slack of each risk's own path classes in the flat cluster, in
-functional mode, from the run record Flat timing by path class
-(``make check-flat-classes``, runs top-12 and tile-5), with
+functional mode (``make check-flat-classes``, runs top-13 and tile-6), with
 the other figures measured on it.
 
 .. list-table::
@@ -415,33 +429,33 @@ the other figures measured on it.
      - measured (ps)
      - other figures, run and target
    * - The stall net reaching every tile in one cycle across the full width
-     - stall distribution (369 paths)
-     - setup +132.6 at SS and +262.7 at FF, hold +58.3 at SS and +23.3 at FF
+     - stall distribution (374 paths)
+     - setup +89.8 at SS and +244.0 at FF, hold +74.7 at SS and +27.2 at FF
      - Each tile's ``stall_in`` is on a net of its own: no top-level net
-       joins two tiles but the 1,312 planned links (top-12,
+       joins two tiles but the 1,312 planned links (top-13,
        ``make check-links``). The ready input's own path, class south
-       ports, reads +43.9 ps of setup at SS (top-12).
+       ports, reads +21.0 ps of setup at SS (top-13).
    * - Hold on the neighbour links, given differing tile clock latencies
      - neighbour links (1,624 paths), ring turns east and west (116 and 21)
-     - hold +48.8 at FF and +114.8 at SS on the links, +93.9 and +82.3 at
-       FF on the ring turns, setup +477.7 at SS on the links
-     - Adjacent tiles' clock pins are 13.3 ps apart at SS and 6.5 ps at FF,
-       limit 15 ps (top-12 and tile-5, ``make check-clock-tree-SS`` and
+     - hold +67.7 at FF and +158.0 at SS on the links, +107.2 and +96.9 at
+       FF on the ring turns, setup +463.3 at SS on the links
+     - Adjacent tiles' clock pins are 7.4 ps apart at SS and 8.0 ps at FF,
+       limit 15 ps (top-13 and tile-6, ``make check-clock-tree-SS`` and
        ``-FF``).
    * - The 960-bit bus feeding through the north row
      - north ports (993 paths), ingress (976), pixel feedthrough (488)
-     - setup +105.7, +458.3 and +506.1 at SS, hold +14.0, +26.5 and +77.0
+     - setup +25.3, +316.8 and +502.2 at SS, hold +12.9, +40.5 and +82.0
        at FF, in that order
      - All 1,312 links, the 488 pixel feedthrough bits among them, stay in
        their channels. The longest is 1.30 times its channel width (limit
-       1.5), and every pair of pins is straight across, 0 um apart (top-12,
+       1.5), and every pair of pins is straight across, 0 um apart (top-13,
        ``make check-links``, ``make check-pins``).
    * - The multiplier stages on the Vt mix
      - multiplier stages (9,184 paths)
-     - setup +30.0 at SS and +412.3 at FF, hold +47.1 at SS and +17.1 at FF
-     - The multipliers' cells are 3.24% SLVT (4,576 of 141,328 in the 16
-       tiles). SLVT is 3.86% of the tile's cells, 0.07% of the top's and
-       3.61% of the flat cluster's, limit 25% (tile-5 and top-12,
+     - setup +10.0 at SS and +405.7 at FF, hold +42.1 at SS and +18.7 at FF
+     - The multipliers' cells are 1.80% SLVT (2,544 of 141,248 in the 16
+       tiles). SLVT is 2.94% of the tile's cells, 0.04% of the top's and
+       2.78% of the flat cluster's, limit 25% (tile-6 and top-13,
        ``make check-slvt``).
 
 Open items
@@ -450,25 +464,33 @@ Open items
 - The early views keep the late views' pin capacitances and output
   transitions, which OpenSTA times at the upper end of each cell pin's
   capacitance range, and each of their delay tables keeps the late table's
-  slope over load. The early values are a little smaller. The output slews
-  differ by up to 0.14 ps on the tile and 0.58 ps on the macro at FF, and a
-  port buffer's input reads 0.44 fF early against 0.58 fF late. The check
-  reads each table at the level's own port load only.
-- The top's sign-off, which times the tiles by their views, reads the paths
+  slope over load. The early values are a little smaller. On runs top-12
+  and tile-5 (release 1.0.1) the output slews differed by up to 0.14 ps on
+  the tile and 0.58 ps on the macro at FF, and a port buffer's input read
+  0.44 fF early against 0.58 fF late. These figures were not measured again
+  on top-13 and tile-6. The check reads each table at the level's own port
+  load only.
+- The top's sign-off, which times the tiles by their views, read the paths
   that start at a tile output 6 to 18 ps (median) better than flat timing,
-  at SS for setup and at FF for hold (``runs/top_views.rst``). Its
-  configuration takes one tile view a corner, the late one, so its hold on
-  these paths leaves out the tile's earlier clock to output (up to 10.6 ps
-  at FF, see `Timing views`_). Besides that, the view's arcs stand for a lumped load where the
-  tile's port buffer drives a long strip net, and its setup and hold arcs
-  are checks, which sign-off does not derate. Flat timing reads the tile
-  netlist and parasitics and is the check of these paths. Their least
-  margin there is +25.4 ps of hold at FF and +451.3 ps of setup at SS.
-- The repair stage routes every signal net again, and that route moves hold
-  by -6.9 to +9.1 ps from the stage's own timing (top-12). Keeping the wires
-  of the nets it does not change did not reduce that (``runs/top_views.rst``).
-  The last stage, which times the extracted wires and swaps cells on them,
-  covers that movement.
+  at SS for setup and at FF for hold (run top-12, ``runs/top_views.rst``).
+  Its configuration takes one tile view a corner, the late one, so its hold
+  on these paths leaves out the tile's earlier clock to output (up to
+  11.7 ps at FF on tile-6, see `Timing views`_). Besides that, the view's
+  arcs stand for a lumped load where the tile's port buffer drives a long
+  strip net, and its setup and hold arcs are checks, which sign-off does not
+  derate. Flat timing reads the tile netlist and parasitics and is the check
+  of these paths. Their least margin there was +25.4 ps of hold at FF and
+  +451.3 ps of setup at SS on run top-12. ``make flat-tile-outputs`` was not
+  run on top-13, so the comparison and these two figures were not renewed.
+- The repair stage routes every signal net again. Between the stage's last
+  timing and the extracted routes, hold at FF moved by -26.3 to +11.4 ps on
+  the 2,812 endpoints that both timings list among the 3,000 nearest their
+  limit (top-13). Keeping the wires of the nets that the stage does not
+  change did not reduce that on top-12 (``runs/top_views.rst``). The last
+  stage times the extracted wires and swaps cells on them. On top-13 it also
+  swapped three clock buffers on the launch path of the output stage's
+  ``gen_skew[0]`` to their slower twin, which took the two scan links from
+  there, still -8.4 ps at FF after its other swaps, to +2.2 ps.
 
 Renewing the figures
 --------------------

@@ -61,8 +61,9 @@ Changes since 1.0.1
   trunk and branch buffers LVT instead of SLVT. The top's strip leaves are
   BUFx4 instead of BUFx8.
 - The top's hold ECO stage swaps buffers of a launch register's clock path
-  to their slower twin where hold is still short at FF, which closed the
-  two scan links that the repair stage's route left at -8.4 ps.
+  to their slower twin where hold is still short at FF. It closed two scan
+  links that the repair stage's route left at -14.7 ps and threshold
+  recovery at -8.4 ps.
 - Early-analysis Liberty views of both levels at every corner, beside the
   late ones (``doc/integration.rst``, Timing views), checked by ``make
   check-handoff-liberty`` against each level's earliest timing.
@@ -83,6 +84,9 @@ Left open in 1.1
 - The top's hold margin is +2.2 ps at FF, on a scan link whose launch clock
   the repair stage's route moved. Top-13b, with larger hold cells at the
   top, ended at +11.4 ps but was not signed off.
+- The top's early views lie up to 98.3 ps before its late views at SS
+  (``m_axis_tlast``), against 41.4 ps in release 1.0.1. The views pass
+  their check, and the cause of the wider spread was not traced.
 - Sign-off's tile views against flat timing on paths from tile outputs, the
   planted TLAST fault that the ``config`` run misses, and the missing metal
   fill, as in 1.0.1 (README, Open items).

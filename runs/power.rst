@@ -374,8 +374,9 @@ tile-6g (same DEF), and a first top-13 that sign-off's power check put at
 83.549 mW. Two faults of that first top were fixed at their causes before
 its sign-off:
 
-- Hold at FF was -8.4 ps on two scan links from the output stage's
-  ``gen_skew[0]`` into ``gen_entry``. The repair stage had estimated them at
+- Hold at FF was -14.7 ps after the route, and -8.4 ps after threshold
+  recovery, on two scan links from the output stage's ``gen_skew[0]`` into
+  ``gen_entry``. The repair stage had estimated them at
   +11.6 ps and +12.6 ps; after its route the launch clock came 15 ps earlier
   and the capture clock 8 ps later, and over the 3,000 nearest hold
   endpoints the route moved slack by -26 to +11 ps. The data cells of the

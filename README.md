@@ -62,7 +62,7 @@ with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 | mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | sign-off |
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
 | hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | sign-off, `rebuilt` |
-| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views within 0.001 ps at SS and FF, both levels | top-13, tile-6, `make check-handoff-liberty` |
+| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-13, tile-6, `make check-handoff-liberty` |
 | DRC windows of the top | every window checked once | 279 of 720 windows checked by 3 runs (the default draw of the release sign-off and seeds 87316 and 133161), no marker outside the stock classes; 441 open | top-13, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
@@ -165,9 +165,9 @@ For the first three, the only trace is in `m_axis_tdata` while
   to the final wires hold moved by -26 to +11 ps in top-13, mostly through
   the clocks of the strip groups whose delay buffers the stage changes. The
   last stage now swaps buffers of the launch clock path to their slower twin
-  where hold is still short, which closed the two scan links of the output
-  stage that the route left at -8.4 ps, and the top's hold margin is
-  +2.2 ps. Routing and extracting the changed clock nets before the stage's
+  where hold is still short. The route left two scan links of the output
+  stage at -14.7 ps, threshold recovery took them to -8.4 ps and the swaps
+  to +2.2 ps, the top's hold margin. Routing and extracting the changed clock nets before the stage's
   hold repair would remove the cause; it was not done.
 - Sign-off on paths that start at a tile output (links, row feedthroughs,
   results) reads better than flat timing, since a Liberty view of a block
