@@ -45,8 +45,9 @@ export LIBS_FF := $(call asap7_libs,FF,$(REPAIR_VT))
 # and ICG cells enter only by the scan swap and the RTL's clock gates.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*
 
-# Threshold recovery rounds, by setup slack (ps)
-export VT_RECOVER_ROUNDS_PS := 150 50 25
+# Threshold recovery rounds by setup slack (ps), to RVT and then SLVT to LVT
+export VT_RECOVER_ROUNDS_PS := 150 50 25 15
+export VT_RECOVER_LVT_ROUNDS_PS := 50 25 15
 
 export TIE_HI_CELL := TIEHIx1_ASAP7_75t_L H
 export TIE_LO_CELL := TIELOx1_ASAP7_75t_L L

@@ -1,21 +1,23 @@
-# Threshold recovery: LVT and SLVT cells off the critical paths move to RVT
+# Threshold recovery: LVT and SLVT cells off the critical paths move to RVT,
+# then SLVT cells that could not move to RVT move to LVT
 #
-# RVT cells have the same footprint and pins, so a swap needs no new
+# The flavours have the same footprint and pins, so a swap needs no new
 # placement or routing. Clock tree cells and clock gates keep their flavour,
 # since a change there moves the insertion delay that the other level
 # balances against. Cells swap in rounds, from the most setup slack down;
 # after each round every cell of the round on a path under the margin goes
 # back, until the worst setup slack holds the margin again. The caller sets
 # vt_margin in ps, and may set vt_slew_limit in ps: a cell whose output
-# slew is already above it keeps its flavour, since an RVT driver is weaker.
+# slew is already above it keeps its flavour, since a slower flavour drives
+# more weakly.
 
-set vt_rounds $::env(VT_RECOVER_ROUNDS_PS)
+set vt_phases [list L|SL R $::env(VT_RECOVER_ROUNDS_PS) SL L $::env(VT_RECOVER_LVT_ROUNDS_PS)]
 
-proc vt_target {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
+proc vt_target {master from to} {
+  if {![regexp "^(.*)_ASAP7_75t_($from)\$" $master -> base flavour]} {
     return ""
   }
-  return ${base}_ASAP7_75t_R
+  return ${base}_ASAP7_75t_$to
 }
 
 proc vt_instance_slack {inst} {
@@ -46,60 +48,64 @@ foreach inst [get_cells -quiet {clock_* clkbuf_*}] {
   dict set vt_clock_cells [get_full_name $inst] 1
 }
 
-# Candidates with their slack before any swap
-set vt_candidates {}
-foreach inst [get_cells *] {
-  set name [get_full_name $inst]
-  if {[dict exists $vt_clock_cells $name]} continue
-  set master [get_property $inst ref_name]
-  if {[string match ICG* $master] || [string match TAPCELL* $master] || [string match FILL* $master] || [string match DECAP* $master]} continue
-  set target [vt_target $master]
-  if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} continue
-  if {[info exists vt_slew_limit] && [vt_output_slew $inst] > $vt_slew_limit} continue
-  lappend vt_candidates [list $inst $name $master $target]
-}
-puts "vt recover: [llength $vt_candidates] candidates, [dict size $vt_clock_cells] clock cells kept"
-
 if {[info exists vt_slew_limit]} {
   set vt_slew_before [sta::max_slew_violation_count]
 }
 set vt_swapped 0
 set vt_reverted 0
-foreach floor $vt_rounds {
-  set round {}
-  foreach candidate $vt_candidates {
-    lassign $candidate inst name master target
-    if {[get_property $inst ref_name] ne $master} continue
-    if {[vt_instance_slack $inst] <= $floor} continue
-    replace_cell $inst $target
-    dict set round $name [list $inst $master]
+foreach {vt_from vt_to vt_rounds} $vt_phases {
+  set vt_candidates {}
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[dict exists $vt_clock_cells $name]} continue
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master] || [string match TAPCELL* $master] || [string match FILL* $master] || [string match DECAP* $master]} continue
+    set target [vt_target $master $vt_from $vt_to]
+    if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} continue
+    if {[info exists vt_slew_limit] && [vt_output_slew $inst] > $vt_slew_limit} continue
+    lappend vt_candidates [list $inst $name $master $target]
   }
+  puts "vt recover: [llength $vt_candidates] candidates to $vt_to, [dict size $vt_clock_cells] clock cells kept"
 
-  # Put back the round's cells on paths under the margin
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set paths [find_timing_paths -path_delay max -slack_max $vt_margin -group_path_count 2000 -endpoint_path_count 1]
-    if {![llength $paths]} break
-    set back 0
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port]} continue
-        set name [get_full_name [$pin instance]]
-        if {[dict exists $round $name]} {
-          lassign [dict get $round $name] inst master
-          replace_cell $inst $master
-          dict unset round $name
-          incr back
+  set phase_swapped 0
+  foreach floor $vt_rounds {
+    set round {}
+    foreach candidate $vt_candidates {
+      lassign $candidate inst name master target
+      if {[get_property $inst ref_name] ne $master} continue
+      if {[vt_instance_slack $inst] <= $floor} continue
+      replace_cell $inst $target
+      dict set round $name [list $inst $master]
+    }
+
+    # Put back the round's cells on paths under the margin
+    for {set pass 0} {$pass < 20} {incr pass} {
+      set paths [find_timing_paths -path_delay max -slack_max $vt_margin -group_path_count 2000 -endpoint_path_count 1]
+      if {![llength $paths]} break
+      set back 0
+      foreach path $paths {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port]} continue
+          set name [get_full_name [$pin instance]]
+          if {[dict exists $round $name]} {
+            lassign [dict get $round $name] inst master
+            replace_cell $inst $master
+            dict unset round $name
+            incr back
+          }
         }
       }
+      incr vt_reverted $back
+      if {!$back} break
     }
-    incr vt_reverted $back
-    if {!$back} break
+    incr phase_swapped [dict size $round]
+    puts "vt recover: round to $vt_to above [format %.0f $floor] ps kept [dict size $round] swaps, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
   }
-  incr vt_swapped [dict size $round]
-  puts "vt recover: round above [format %.0f $floor] ps kept [dict size $round] swaps, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  puts "vt recover: $phase_swapped cells to $vt_to"
+  incr vt_swapped $phase_swapped
 }
-puts "vt recover: $vt_swapped cells to RVT, $vt_reverted put back"
+puts "vt recover: $vt_swapped cells swapped, $vt_reverted put back"
 if {[info exists vt_slew_limit] && [sta::max_slew_violation_count] > $vt_slew_before} {
   error "vt recover: [expr {[sta::max_slew_violation_count] - $vt_slew_before}] more pins over their slew limit"
 }
