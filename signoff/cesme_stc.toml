@@ -102,8 +102,8 @@ sources.VSS = [
 ]
 
 # Workload power at TT, 10% below release 1.0.1's 92.5 mW. The figure holds
-# each of the 16 tiles at the tile's own sign-off figure, 4.65 mW a tile in
-# the scratch run of the release's tile settings (5.07 mW in release 1.0.1).
+# each of the 16 tiles at the tile's own sign-off figure, 4.63 mW a tile in
+# run tile-7 (5.07 mW in release 1.0.1).
 [[goal]]
 figure = "power_mw"
 max = 83.2
