@@ -8,11 +8,11 @@ Release 1.1 recovers workload power at the causes that the breakdown of
 release 1.0.1 found (``runs/power.rst``), and adds timing views for the
 early analysis. The RTL, the outline, the tile grid, the pins and the
 neighbour pin alignment are those of release 1.0.1, and so are the targets.
-The release build is a fresh clone of commit ``e83050d`` built from an empty
-build folder with ``make all``, brought up to commit ``89dc969`` by the
-stages whose inputs changed (the top's hold ECO stage onward, and the tile's
-threshold recovery, which gave the same layout), and judged by ``make
-signoff`` with ``SIGNOFF_FLAGS=--release``. Its runs are tile-6 and top-13.
+The release build is a fresh clone of commit ``67ba051`` built from an empty
+build folder (``make tile-gds tile-views top-gds``), brought up to commit
+``d167293``, which changes only the committed views and the list of open
+sign-off items, and judged there by ``make signoff`` with
+``SIGNOFF_FLAGS=--release``. Its runs are tile-7 and top-14.
 
 Sign-off
 ~~~~~~~~
@@ -21,49 +21,48 @@ Sign-off
 level      verdict of ``signoff run --release``
 =========  =====================================================================================
 stc_tile   SIGNOFF PASS stc_tile: 30 passed; not applicable: frozen, macros, antenna, levels
-cesme_stc  SIGNOFF FAIL cesme_stc (not signed off): 31 passed; failed: goals; not applicable: frozen, antenna
+cesme_stc  SIGNOFF PASS cesme_stc: 32 passed; not applicable: frozen, antenna
 =========  =====================================================================================
 
-The tile is signed off. The top passes every check but its new goal, the
-cluster's workload power of at most 83.2 mW, which it misses at 83.548 mW
-and which ``signoff/pending`` lists with its cause, so the release bars do
-not pass. Every own check of ``make signoff`` passed on the same databases,
-each with its bad-input run, and ``make power-breakdown`` adds up to
-sign-off's figures.
+Both levels are signed off, the top with its new goal: the cluster draws
+83.106 mW on the workload at TT (at most 83.2 mW, 10.1% below release
+1.0.1). Every own check of ``make signoff`` passed on the same databases,
+each with its bad-input run (``signoff: every step passed``), and ``make
+power-breakdown`` adds up to sign-off's figures.
 
 ======================================  ==============  ==============  ==============
 figure                                  stc_tile        cesme_stc       release 1.0.1
 ======================================  ==============  ==============  ==============
-setup slack, worst mode and corner      +7.3 ps         +20.0 ps        +13.8 / +39.8 ps
-hold slack, worst mode and corner       +4.4 ps         +2.2 ps         +4.6 / +6.2 ps
-static IR drop, worst rail              0.37%           1.06%           0.43% / 1.16%
-power, workload at TT                   4.646 mW        83.548 mW       5.07 / 92.5 mW
-cells (placed, without fill)            13,266          12,208 own      13,269 / 14,629
+setup slack, worst mode and corner      +6.8 ps         +21.5 ps        +13.8 / +39.8 ps
+hold slack, worst mode and corner       +4.4 ps         +10.3 ps        +4.6 / +6.2 ps
+static IR drop, worst rail              0.37%           1.05%           0.43% / 1.16%
+power, workload at TT                   4.628 mW        83.106 mW       5.07 / 92.5 mW
+cells (placed, without fill)            13,266          11,188 own      13,269 / 14,629
 ======================================  ==============  ==============  ==============
 
-Sign-off's DRC of the new top ran on 279 of the die's 720 windows, in the
-default draw of the release sign-off and two further seeds, with no marker
-outside the stock classes (``runs/drc_windows.txt``).
+Sign-off's DRC of the new top ran on 336 of the die's 720 windows, in the
+default draw of the release sign-off and three further seeds, with no
+marker outside the stock classes (``runs/drc_windows.txt``).
 
 Changes since 1.0.1
 ~~~~~~~~~~~~~~~~~~~
 
-- Hold repair takes the kit's RVT hold cells, HB1xp67 in the tile and HB1xp67
-  and HB2xp67 in the top, with a second pass of plain buffers where their
-  steps can't close a path. Every hold buffer of 1.0.1 was a BUFx2
+- Hold repair takes the kit's RVT hold cells, HB1xp67 in the tile and
+  HB1xp67 to HB4xp67 in the top, with a second pass of plain buffers where
+  their steps can't close a path. Every hold buffer of 1.0.1 was a BUFx2
   (4.70 mW of the cluster).
 - A threshold recovery moves LVT and SLVT cells with setup slack to spare to
-  RVT on the extracted routes: the tile's new stage ``6_3_power`` after an
-  extraction of its detailed route (10 ps margin), and the top's hold ECO
-  stage (20 ps margin, and no driver whose output slew is over 220 ps).
-  Clock tree cells keep their flavour.
+  RVT on the extracted routes, and then SLVT cells that cannot go to RVT to
+  LVT: the tile's new stage ``6_3_power`` after an extraction of its
+  detailed route (10 ps margin), and the top's hold ECO stage (20 ps margin,
+  and no driver whose output slew is over 220 ps). Clock tree cells keep
+  their flavour.
 - The tile's clock leaves are SLVT BUFx6f instead of BUFx12f, and its root,
   trunk and branch buffers LVT instead of SLVT. The top's strip leaves are
-  BUFx4 instead of BUFx8.
+  RVT BUFx4 instead of LVT BUFx8, and its strip branches RVT.
 - The top's hold ECO stage swaps buffers of a launch register's clock path
-  to their slower twin where hold is still short at FF. It closed two scan
-  links that the repair stage's route left at -14.7 ps and threshold
-  recovery at -8.4 ps.
+  to their slower twin where hold is still short at FF (used in top-13, not
+  needed in top-14).
 - Early-analysis Liberty views of both levels at every corner, beside the
   late ones (``doc/integration.rst``, Timing views), checked by ``make
   check-handoff-liberty`` against each level's earliest timing.
@@ -76,17 +75,13 @@ Changes since 1.0.1
 Left open in 1.1
 ~~~~~~~~~~~~~~~~
 
-- The power goal, 0.35 mW over at 83.548 mW after three attempts
-  (``runs/power.rst``). The top is not signed off under the release bars
-  while it stands open.
-- Sign-off's DRC on 279 of the top's 720 windows. The other 18 seed runs
-  that ``make drc-seeds`` plans were not run.
-- The top's hold margin is +2.2 ps at FF, on a scan link whose launch clock
-  the repair stage's route moved. Top-13b, with larger hold cells at the
-  top, ended at +11.4 ps but was not signed off.
-- The top's early views lie up to 98.3 ps before its late views at SS
-  (``m_axis_tlast``), against 41.4 ps in release 1.0.1. The views pass
-  their check, and the cause of the wider spread was not traced.
+- Sign-off's DRC on 336 of the top's 720 windows. The other seed runs that
+  ``make drc-seeds`` plans for top-14 were not run.
+- The top's early views lie up to 100.5 ps before its late views at SS
+  (``m_axis_tlast``), against 41.4 ps in release 1.0.1. The latest arc
+  starts at the reset synchronizer's last stage, whose port gate holds the
+  outputs low until reset ends, and the earliest at the output register
+  (``doc/integration.rst``, Timing views). The views pass their check.
 - Sign-off's tile views against flat timing on paths from tile outputs, the
   planted TLAST fault that the ``config`` run misses, and the missing metal
   fill, as in 1.0.1 (README, Open items).

@@ -321,19 +321,19 @@ tried in a scratch build from the tile-5 netlist, and the power is sign-off's
 own power check (``signoff run signoff/stc_tile.toml --only power``) on each
 routed tile. Slack is the final stage's on the extracted routes.
 
-========  =================================================  =====  =====  =====  =========  ======
-run       settings                                           mW     setup  hold   insertion  SLVT
-========  =================================================  =====  =====  =====  =========  ======
-tile-5    release 1.0.1: BUFx2 hold buffers, all LVT/SLVT     5.070  +12.9  +4.6   172.7      3.86%
-tile-6a   HB1 to HB4 hold cells (repair stalled at -18.6 ps)  n/a    n/a    n/a    n/a        n/a
-tile-6b   HB2 hold cells, recovery on global routes           n/a    -144.7 +4.2   173.1      2.17%
-tile-6c   HB2 hold cells, recovery on extracted routes        4.803  +4.2   +4.4   173.1      2.57%
-tile-6d   as 6c, tile tree in LVT throughout                  4.707  +1.9   +2.6   191.7      2.24%
-tile-6e   as 6c, leaves BUFx6f                                4.697  +4.7   +4.5   174.1      2.78%
-tile-6f   HB1 hold cells, recovery, leaves BUFx6f             4.710  +10.4  +5.4   177.3      2.63%
-tile-6g   as 6f, root, trunk and branch in LVT                4.646  +10.0  +4.4   189.0      2.94%
-tile-6h   as 6g, then inner logic again at a 5 ps margin      4.640  +5.2   +4.4   189.0      2.82%
-========  =================================================  =====  =====  =====  =========  ======
+========  ==================================================  =====  ======  =====  =========  ======
+run       settings                                            mW     setup   hold   insertion  SLVT
+========  ==================================================  =====  ======  =====  =========  ======
+tile-5    release 1.0.1: BUFx2 hold buffers, all LVT/SLVT     5.070  +12.9   +4.6   172.7      3.86%
+tile-6a   HB1 to HB4 hold cells (repair stalled at -18.6 ps)  n/a    n/a     n/a    n/a        n/a
+tile-6b   HB2 hold cells, recovery on global routes           n/a    -144.7  +4.2   173.1      2.17%
+tile-6c   HB2 hold cells, recovery on extracted routes        4.803  +4.2    +4.4   173.1      2.57%
+tile-6d   as 6c, tile tree in LVT throughout                  4.707  +1.9    +2.6   191.7      2.24%
+tile-6e   as 6c, leaves BUFx6f                                4.697  +4.7    +4.5   174.1      2.78%
+tile-6f   HB1 hold cells, recovery, leaves BUFx6f             4.710  +10.4   +5.4   177.3      2.63%
+tile-6g   as 6f, root, trunk and branch in LVT                4.646  +10.0   +4.4   189.0      2.94%
+tile-6h   as 6g, then inner logic again at a 5 ps margin      4.640  +5.2    +4.4   189.0      2.82%
+========  ==================================================  =====  ======  =====  =========  ======
 
 Setup and hold are in ps at SS and FF, and insertion is the tile's largest
 clock pin to flop delay at SS, whose budget is 200 ps.
@@ -357,7 +357,7 @@ clock pin to flop delay at SS, whose budget is 200 ps.
   outside the registers, at a 5 ps margin, found 222 more cells and saved
   0.005 mW, and its views still differed from tile-6g's. It was left out.
 
-The release builds tile-6g's settings (e83050d). The top was tried once in a
+The first release build took tile-6g's settings (e83050d). The top was tried once in a
 scratch build on tile-6c's views with HB2 hold cells and recovery (top-13a).
 It met timing on the global routes (setup +12.9 ps, hold +4.2 ps at FF, 11,781
 cells against 14,629) but stopped in detailed routing with one M3 spacing
@@ -366,10 +366,10 @@ marker between VSS and the scan enable net of ingress slice 5
 kept the marker, and destroying that net's wires first ended in
 ``DRT-1231``. The release run places the top again on other tile views.
 
-The release: tile-6 and top-13
-------------------------------
+First release build: tile-6 and top-13
+--------------------------------------
 
-The release build from a fresh clone of ``e83050d`` gave tile-6, equal to
+The first release build from a fresh clone of ``e83050d`` gave tile-6, equal to
 tile-6g (same DEF), and a first top-13 that sign-off's power check put at
 83.549 mW. Two faults of that first top were fixed at their causes before
 its sign-off:
@@ -391,7 +391,7 @@ its sign-off:
   leaves more pins over their limit than it found (5d8fe17). Five cells fewer
   moved, and the check passes.
 
-Sign-off of the release (``make signoff SIGNOFF_FLAGS=--release`` at
+Sign-off of that build (``make signoff SIGNOFF_FLAGS=--release`` at
 89dc969) measures the cluster at 83.548 mW, 8.92 mW (9.65%) below release
 1.0.1. It passes every check of the top but the goal::
 
@@ -399,57 +399,150 @@ Sign-off of the release (``make signoff SIGNOFF_FLAGS=--release`` at
            fail power_mw: 83.548 (at most 83.2) [open: ...]
    SIGNOFF FAIL cesme_stc (not signed off): 31 passed; failed: goals; not applicable: frozen, antenna
 
-================================  =========  =========  =======
-group, cluster (mW)               1.0.1      1.1        change
-================================  =========  =========  =======
-clock buffers and inverters       8.574      5.427      -3.147
-clock gates                       0.469      0.474      +0.005
-clock wires                       9.687      9.231      -0.456
-register clock pins               22.956     22.557     -0.399
-register internal, other          10.296     9.783      -0.513
-register outputs                  4.780      4.641      -0.139
-logic                             22.182     20.938     -1.244
-hold buffers                      4.701      2.205      -2.496
-placement buffers                 5.404      5.233      -0.171
-port buffers                      2.831      2.803      -0.028
-other repair buffers              0.084      0.037      -0.047
-leakage                           0.505      0.221      -0.284
-cluster                           92.469     83.549     -8.920
-================================  =========  =========  =======
+Its breakdown is in the top-13 columns of the tables at the end. That
+build is not the release: the build of tile-7 and top-14 below replaces it.
 
-======================  ======  ======  =======
-unit (mW)               1.0.1   1.1     change
-======================  ======  ======  =======
-tile x 16               81.126  74.329  -6.797
-  input, feedthroughs   10.426  9.541   -0.885
-  vertical filter       17.015  16.291  -0.724
-  window and halo       8.649   8.211   -0.438
-  horizontal filter     24.525  23.279  -1.246
-  coefficient bank      4.149   3.784   -0.365
-  ring node             1.513   1.466   -0.047
-  clock tree            14.850  11.757  -3.093
-top                     11.343  9.220   -2.123
-  ingress               5.797   4.389   -1.408
-  parser, ring master   0.212   0.197   -0.015
-  stall and reset       0.064   0.061   -0.003
-  output stage          1.932   1.812   -0.120
-  clock tree            3.338   2.762   -0.576
-======================  ======  ======  =======
+A further attempt (top-13b, in a scratch clone on the first release build's tile)
+gave the top's hold repair HB3xp67 and HB4xp67 as well. Hold repair then
+placed 449 cells at the tree stage where it had placed 1,412, and the top
+ended with setup +23.1 ps and hold +11.4 ps at FF. Sign-off's power check
+read 83.464 mW, 0.084 mW below top-13. A breakdown of top-13b on its own
+sign-off activity, run after that record, shows where the hold cells'
+saving went: 2,904 hold cells draw 0.568 mW against 3,898 at 0.706 mW,
+but the input port buffers that drive the slower cells draw 0.028 mW more
+and the registers 0.016 mW more. Swapped one for one, HB4xp67 would cost
+0.128 mW more than top-13's HB2xp67 (what-if below), so the saving comes
+only from needing fewer of them.
 
-The 1.1 columns are from ``make power-breakdown`` on the first top-13, whose
-figure (83.549 mW) the two fixes above moved by 0.001 mW.
+Second recovery: tile-7 and top-14
+----------------------------------
 
-A last attempt at the goal (top-13b, in a scratch clone on the release
-build's tile) gave the top's hold repair HB3xp67 and HB4xp67 as well. Hold
-repair then placed 449 cells at the tree stage where it had placed 1,412,
-and the top ended with setup +23.1 ps and hold +11.4 ps at FF, but sign-off's
-power check read 83.464 mW, only 0.084 mW below top-13. Its breakdown was
-not run, so where the hold cells' expected saving went was not traced. All
-three attempts miss 83.2 mW,
-and ``signoff/pending`` lists the goal with the best figure of the release.
-What is left is mostly the registers' clock pins and the clock wires of
-registers that are clocked in every cycle, the multipliers and the 960-bit
-ingress. The next steps change the RTL (finer clock gating of the filter
-pipelines, a row strap so that the feedthroughs with a constant input can
-be gated, 0.77 mW of clock pins) or need another layout of both levels
-(LVT tile leaves, 0.1 mW a tile).
+The breakdown of tile-6 still showed 131 SLVT registers, 0.273 mW of the
+tile, about 2.1 uW each against 1.0 uW for an RVT register. Recovery had
+left them SLVT because a move to RVT broke the setup margin, and it had no
+step between the two. What-ifs on tile-6 and top-13, in the same sessions
+and with the same activity as above (timing not checked), in mW:
+
+=====================================================  =====  =======  =======
+what-if                                                swaps  total    change
+=====================================================  =====  =======  =======
+tile: SLVT registers to LVT                            131    4.6066   -0.0389
+tile: SLVT registers to RVT                            131    4.5936   -0.0520
+tile: every SLVT cell to LVT, clock leaves included    390    4.5857   -0.0598
+tile: clock leaves BUFx6f SLVT to LVT                  85     4.6342   -0.0114
+tile: LVT registers to RVT                             326    4.6163   -0.0292
+top: strip branches and leaves to RVT                  275    9.1299   -0.0891
+top: the same and the strip delay buffers              377    9.1217   -0.0973
+top: every LVT clock cell to RVT                       453    9.0803   -0.1387
+top: HB1xp67 and HB2xp67 hold cells to HB4xp67         3897   9.3468   +0.1278
+=====================================================  =====  =======  =======
+
+Three changes followed from these figures (67ba051):
+
+- Recovery gets a second phase. SLVT cells that cannot move to RVT move to
+  LVT in rounds above 50, 25 and 15 ps of setup slack, with the same
+  put-back on paths under the margin, and the RVT phase gets a round above
+  15 ps. On tile-6's routed database (same layout, masters only) it moved
+  10,154 cells, 79 of them to LVT, and the tile draws 4.6279 mW against
+  4.6456 mW (``make power-breakdown`` with tile-6's sign-off activity,
+  which still fits, since no net changed), with setup +10.1 ps at SS and
+  hold +4.4 ps at FF in the flow's final report, as before.
+- The top's strip branches and leaves become RVT. The strips' registers
+  must come as late as the tiles' flops, and the top's strips held 102
+  delay buffers for it in top-13. The matching still placed 105 in top-14,
+  so the saving is that of the cells themselves.
+- The top's hold repair gets HB3xp67 and HB4xp67, as in top-13b.
+
+A tile tree with LVT leaves (tile-7a, ``TILE_CTS_LEAF_CELL`` BUFx6f LVT,
+rebuilt from the tree stage) was tried first and left out. Insertion came
+to 196.4 ps of the tile's 200 ps at SS, the clock of the ``pixel``
+registers came 27 ps before the tree's mean, and setup fell to +5.0 ps on
+``pix_in[20]`` into ``pixel[20]_reg``. Since setup then began under the
+recovery margin, recovery moved 9,956 cells where it moves 10,154 on
+tile-6's tree, and sign-off's power check read 4.643 mW, only 0.003 mW
+below tile-6.
+
+==========  ==================================================  =======  ======  ======  =========  ======
+run         settings                                            mW       setup   hold    insertion  SLVT
+==========  ==================================================  =======  ======  ======  =========  ======
+tile-6      release build of tile-6g                            4.6456   +10.0   +4.4    189.0      2.94%
+tile-7a     as tile-6, clock leaves BUFx6f LVT                  4.643    +5.0    +4.5    196.4      1.59%
+tile-7b     tile-6's layout, recovery with the LVT phase        4.6299   +10.1   +4.4    189.0      2.31%
+tile-7      as tile-7b, with the 15 ps round to RVT             4.6279   +10.1   +4.4    189.0      2.33%
+==========  ==================================================  =======  ======  ======  =========  ======
+
+Power is sign-off's power check for tile-6 and tile-7a, and the breakdown
+on tile-6's sign-off activity for tile-7b and tile-7, which reproduces
+sign-off's figure to the last digit shown. Setup and hold are the flow's
+final report in ps, at SS and FF.
+
+The top (top-14) was then built on tile-7's views with both top changes.
+It placed 11,188 cells (12,208 in top-13), 2,861 of them hold cells, all
+HB4xp67 but two, routed with no marker in one detailed route, and ended
+the flow at setup +20.8 ps at SS and hold +10.3 ps at FF. Sign-off's power
+check put the top's own cells at 9.0602 mW (9.219 mW in top-13).
+
+The release: tile-7 and top-14
+------------------------------
+
+Sign-off of the release build (``make signoff SIGNOFF_FLAGS=--release`` on
+a fresh clone of 67ba051 brought up to d167293, runs tile-7 and top-14)
+gives SIGNOFF PASS at both levels, the top with the goal::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS cesme_stc: 32 passed; not applicable: frozen, antenna
+
+and ``note: each stc_tile counts with the 4.628 mW of its own run``. The
+cluster draws 83.106 mW, 9.363 mW (10.1%) below release 1.0.1 and 0.094 mW
+under the goal: 16 x 4.628 mW in the tiles and 9.060 mW in the top's own
+cells. Setup is +6.8 ps in the tile and +21.5 ps at the top, hold +4.4 ps
+and +10.3 ps at FF, and every own check of ``make signoff`` passed with its
+bad-input run. ``make power-breakdown`` on the same databases adds up to
+sign-off's figures to the last digit, and gives the columns for top-14
+below (with tile-7 in every tile). The top-13 columns are those of the
+first release build with tile-6, and the change is from 1.0.1 to top-14.
+
+================================  =========  =========  =========  =======
+group, cluster (mW)               1.0.1      top-13     top-14     change
+================================  =========  =========  =========  =======
+clock buffers and inverters       8.574      5.427      5.372      -3.202
+clock gates                       0.469      0.474      0.474      +0.005
+clock wires                       9.687      9.231      9.221      -0.466
+register clock pins               22.956     22.557     22.442     -0.514
+register internal, other          10.296     9.783      9.704      -0.592
+register outputs                  4.780      4.641      4.658      -0.122
+logic                             22.182     20.938     20.907     -1.275
+hold buffers                      4.701      2.205      2.046      -2.655
+placement buffers                 5.404      5.233      5.228      -0.176
+port buffers                      2.831      2.803      2.825      -0.006
+other repair buffers              0.084      0.037      0.034      -0.050
+leakage                           0.505      0.221      0.196      -0.309
+cluster                           92.469     83.549     83.106     -9.363
+================================  =========  =========  =========  =======
+
+======================  =========  =========  =========  =======
+unit (mW)               1.0.1      top-13     top-14     change
+======================  =========  =========  =========  =======
+tile x 16               81.126     74.329     74.046     -7.080
+  input, feedthroughs   10.426     9.541      9.502      -0.924
+  vertical filter       17.015     16.291     16.277     -0.738
+  window and halo       8.649      8.211      8.133      -0.516
+  horizontal filter     24.525     23.279     23.197     -1.328
+  coefficient bank      4.149      3.784      3.779      -0.370
+  ring node             1.513      1.466      1.406      -0.107
+  clock tree            14.850     11.757     11.753     -3.097
+top                     11.343     9.220      9.060      -2.283
+  ingress               5.797      4.389      4.280      -1.517
+  parser, ring master   0.212      0.197      0.198      -0.014
+  stall and reset       0.064      0.061      0.067      +0.003
+  output stage          1.932      1.812      1.811      -0.121
+  clock tree            3.338      2.762      2.704      -0.634
+======================  =========  =========  =========  =======
+
+From top-13 to top-14 the tiles gave 0.283 mW, mostly in register clock
+pins and internal power, where SLVT registers went to LVT, and the top's
+own cells 0.159 mW, in its hold cells (0.157 mW) and clock buffers. The
+remaining causes are those of the ranked list above: the registers' clock
+pins and the clock wires of registers clocked in every cycle, the
+multipliers and the 960-bit ingress, which only finer clock gating in the
+RTL or a row strap for the feedthroughs would reach.

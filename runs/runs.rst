@@ -107,6 +107,28 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,855.4
      - 13,266 and 13,478 fill
      - :doc:`power`
+   * - tile-7a
+     - stc_tile
+     - scratch build of tile-6 with LVT clock leaves, from the tree stage to GDS; left out
+     - +5.0 (final stage)
+     - 0
+     - +4.5 at FF (final stage)
+     - 0
+     - 0 (router)
+     - not kept
+     - 13,303
+     - :doc:`power`
+   * - tile-7
+     - stc_tile
+     - release build: tile-6's layout after the second recovery phase, sign-off PASS under the release bars
+     - +6.8
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,855.4
+     - 13,266 and 13,478 fill
+     - :doc:`power`
    * - top-2
      - cesme_stc
      - routed, extracted, GDS
@@ -260,4 +282,15 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 0 (router)
      - not kept
      - 11,218
+     - :doc:`power`
+   * - top-14
+     - cesme_stc
+     - release build on tile-7's views with RVT strip clock cells and HB1 to HB4 hold cells; SIGNOFF PASS under the release bars, 83.106 mW
+     - +21.5
+     - 0
+     - +10.3 at FF (scan link from ``entry_valid[0]``)
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,676.4
+     - 11,188 and 46,756 fill
      - :doc:`power`

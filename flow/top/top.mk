@@ -59,7 +59,7 @@ export TOP_CTS_GATE_SPAN_UM := 100
 # A strip leaf drives at most 24 registers within 20 um, which a BUFx4 does
 # for 0.4 mW less than a BUFx8. The strips' registers have to come as late
 # as the tiles' own, so their branches and leaves are RVT, for 0.09 mW less
-# than LVT and fewer delay buffers (runs/power.rst).
+# than LVT (runs/power.rst).
 export TOP_CTS_STRIP_BRANCH_CELL := BUFx12f_ASAP7_75t_R
 export TOP_CTS_STRIP_LEAF_CELL := BUFx4_ASAP7_75t_R
 export TOP_CTS_LEAF_SINKS := 24
@@ -76,8 +76,8 @@ export TOP_HOLD_BUFFER_PERCENT := 60
 
 # Hold cells
 # The stream inputs' hold padding has setup slack to spare, so the slower
-# HB3 and HB4 serve there too, with a third fewer hold cells than HB1 and
-# HB2 alone (run top-13b, runs/power.rst).
+# HB3 and HB4 serve there too, with a quarter fewer hold cells than HB1 and
+# HB2 alone (runs top-13b and top-14, runs/power.rst).
 export TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing

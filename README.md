@@ -11,59 +11,58 @@ hardened once and placed 16 times under the top level (`cesme_stc`).
 ![Routed top level: 16 tiles in two rows, the north strip with the ingress and parser, the south strip with the output stage](runs/cesme_stc_route.png)
 
 Release 1.1 (`doc/release_notes.rst`) recovers workload power and adds
-timing views for the early analysis. The tile (run tile-6) gives **SIGNOFF
-PASS** under the release bars from the installed `signoff` command. The top
-with the 16 tile views at full size (run top-13) passes every check but its
-new goal: the cluster draws 83.5 mW on the workload at TT, 9.6% below
-release 1.0.1's 92.5 mW, and the goal of at most 83.2 mW stands open in
-`signoff/pending`. Under the release bars the top therefore gives SIGNOFF
-FAIL, with the goal as its only failed check (31 passed), and it is not
-signed off. The flat cluster, with the tile netlist in all 16 tiles, meets
-every target that `signoff` does not measure, on the same databases. What
-is still open is listed under Open items.
+timing views for the early analysis. Both levels give **SIGNOFF PASS** under
+the release bars from the installed `signoff` command: the tile (run tile-7)
+and the top with the 16 tile views at full size (run top-14), which includes
+release 1.1's goal: the cluster draws 83.106 mW on the workload at TT, at
+most 83.2 mW and 10.1% below release 1.0.1's 92.469 mW. The flat cluster,
+with the tile netlist in all 16 tiles, meets every target that `signoff`
+does not measure, on the same databases. What is still open is listed under
+Open items.
 
 ## Targets and results
 
-Figures are from runs tile-6 and top-13, the release build: a fresh clone
-of commit `e83050d` built from an empty build folder, brought up to commit
-`89dc969` by the stages whose inputs changed, and judged there by `make
-signoff SIGNOFF_FLAGS=--release`. Sign-off figures are from
-`runs/signoff.csv`, written by `signoff run --record` on that build, and
-cluster figures from the own checks on the same databases. Slack is at SS
-with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
+Figures are from runs tile-7 and top-14, the release build: a fresh clone
+of commit `67ba051` built from an empty build folder, brought up to commit
+`d167293` (committed views and the list of open sign-off items only, so no
+stage ran again), and judged there by `make signoff
+SIGNOFF_FLAGS=--release`. Sign-off figures are from `runs/signoff.csv`,
+written by `signoff run --record` on that build, and cluster figures from
+the own checks on the same databases. Slack is at SS with 5% derates and
+27 ps setup uncertainty, hold at FF with 10 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, tile | slack >= 0 at 889 ps, SS | +7.3 ps | tile-6, sign-off |
-| hold, tile | slack >= 0 at FF | +4.4 ps | tile-6, sign-off |
-| setup, top | slack >= 0 in every mode and corner | +20.0 ps (func SS) | top-13, sign-off |
-| hold, top | slack >= 0 in every mode and corner | +2.2 ps at FF (scan link from the output stage's `gen_skew[0]`) | top-13, sign-off |
-| flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.0 ps func SS, +199.9 ps FF; hold +13.1 ps SS, +2.2 ps FF | top-13 and tile-6, `make check-flat-timing` |
-| flat timing by path class | every class positive | 16 classes; worst setup +10.0 ps (multiplier stages), worst hold +2.2 ps at FF (scan chains) (`runs/flat_classes.rst`) | top-13 and tile-6, `make check-flat-classes` |
-| clock insertion, clock pin to any flop | at most 595 ps | 471.9 ps at SS, 301.1 ps at FF, flat | top-13 and tile-6, `make check-clock-tree` |
-| clock skew, flat cluster | at most 100 ps | 58.5 ps at SS, 41.4 ps at FF | same |
-| adjacent tiles' clock-pin arrival | at most 15 ps | 7.4 ps at SS, 8.0 ps at FF | same |
-| SLVT share | at most 25% of cells | 2.94% tile, 0.04% top, 2.78% flat | top-13 and tile-6, `make check-slvt` |
-| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival; sign-off passes | top-13, sign-off |
-| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-13, `make own-floorplan` |
-| outline | 70,370.0 um2 at most, about 5:1 | 593.688 x 118.530 um, 70,369.8 um2, 5.01 | top-13 |
-| tile outline | 3,085.0 um2 at most | 64.920 x 47.520 um, 3,085.0 um2 | tile-6 |
+| setup, tile | slack >= 0 at 889 ps, SS | +6.8 ps | tile-7, sign-off |
+| hold, tile | slack >= 0 at FF | +4.4 ps | tile-7, sign-off |
+| setup, top | slack >= 0 in every mode and corner | +21.5 ps (func SS) | top-14, sign-off |
+| hold, top | slack >= 0 in every mode and corner | +10.3 ps at FF (scan link from the output stage's `entry_valid[0]`) | top-14, sign-off |
+| flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.1 ps func SS, +207.4 ps FF; hold +12.4 ps SS, +4.4 ps FF | top-14 and tile-7, `make check-flat-timing` |
+| flat timing by path class | every class positive | 16 classes; worst setup +10.1 ps (multiplier stages), worst hold +4.4 ps at FF (scan chains) (`runs/flat_classes.rst`) | top-14 and tile-7, `make check-flat-classes` |
+| clock insertion, clock pin to any flop | at most 595 ps | 465.8 ps at SS, 301.8 ps at FF, flat | top-14 and tile-7, `make check-clock-tree` |
+| clock skew, flat cluster | at most 100 ps | 54.0 ps at SS, 45.5 ps at FF | same |
+| adjacent tiles' clock-pin arrival | at most 15 ps | 5.7 ps at SS, 6.8 ps at FF | same |
+| SLVT share | at most 25% of cells | 2.33% tile, 0.01% top, 2.21% flat | top-14 and tile-7, `make check-slvt` |
+| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival; sign-off passes | top-14, sign-off |
+| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-14, `make own-floorplan` |
+| outline | 70,370.0 um2 at most, about 5:1 | 593.688 x 118.530 um, 70,369.8 um2, 5.01 | top-14 |
+| tile outline | 3,085.0 um2 at most | 64.920 x 47.520 um, 3,085.0 um2 | tile-7 |
 | tile starting utilization | 58% | 58.0% | tile-3 |
-| placed cells | about 360,000 planned | 224,464 without fill (16 x 13,266 in the tiles, 12,208 in the top, taps included), 487,945 with filler and decap cells | tile-6, top-13 |
-| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-13 |
-| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-6, top-13 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.01% VDD, 1.06% VSS at the specification's feed points | tile-6, top-13, sign-off |
-| power, workload at TT (goal of release 1.1) | at most 83.2 mW for the cluster, 10% below release 1.0.1 | 83.5 mW, 4.65 mW a tile and 9.22 mW in the top (release 1.0.1: 92.5 mW, 5.07 mW a tile, runs tile-5 and top-12); open | top-13 and tile-6, sign-off; `make power-breakdown` (`runs/power.rst`) |
-| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-13, `make check-links` |
-| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-13, `make check-pins` |
-| scan chains | at most 1,000 flops | tile 835 and 834, top 586, 587, 653 and 654; all 36 shift 64 bits in simulation of the routed netlists | tile-6, top-13, `make check-scan` |
+| placed cells | about 360,000 planned | 223,444 without fill (16 x 13,266 in the tiles, 11,188 in the top, taps included), 485,848 with filler and decap cells | tile-7, top-14 |
+| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-14 |
+| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-7, top-14 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.01% VDD, 1.05% VSS at the specification's feed points | tile-7, top-14, sign-off |
+| power, workload at TT (goal of release 1.1) | at most 83.2 mW for the cluster, 10% below release 1.0.1 | 83.106 mW, 4.628 mW a tile and 9.060 mW in the top (release 1.0.1: 92.469 mW, 5.070 mW a tile, runs tile-5 and top-12) | top-14 and tile-7, sign-off; `make power-breakdown` (`runs/power.rst`) |
+| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-14, `make check-links` |
+| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-14, `make check-pins` |
+| scan chains | at most 1,000 flops | tile 835 and 834, top 586, 587, 653 and 654; all 36 shift 64 bits in simulation of the routed netlists | tile-7, top-14, `make check-scan` |
 | throughput | at least 0.95 beats per cycle | 0.9956 | testbench workload |
 | testbench, coverage | every run passes, 90% lines and branches | every run passes; top 100% lines, 99.4% branches; tile 100% and 100% | sign-off |
 | mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | sign-off |
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
 | hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | sign-off, `rebuilt` |
-| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-13, tile-6, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | 279 of 720 windows checked by 3 runs (the default draw of the release sign-off and seeds 87316 and 133161), no marker outside the stock classes; 441 open | top-13, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-14, tile-7, `make check-handoff-liberty` |
+| DRC windows of the top | every window checked once | 336 of 720 windows checked by 4 runs (the default draw of the release sign-off and seeds 1, 46666 and 46357), no marker outside the stock classes; 384 open | top-14, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -150,25 +149,19 @@ For the first three, the only trace is in `m_axis_tdata` while
 
 ## Open items
 
-- The goal of release 1.1, at most 83.2 mW for the cluster on the workload
-  at TT, is missed by 0.35 mW (83.548 mW, top-13 and tile-6), and stands in
-  `signoff/pending`. Hold cells, threshold recovery by setup slack and
-  smaller or LVT clock buffers took 8.9 mW off; the attempts and what each
-  gave are in `runs/power.rst`. What is left is mostly the clock pins and
-  clock wires of registers clocked in every cycle, the multipliers and the
-  960-bit ingress. The next steps there change the RTL (finer clock gating
-  of the filter pipelines, a strap that tells a tile its row so that the
-  feedthrough with a constant input can be gated, 0.77 mW of clock pin
-  power) or need another layout of both levels (LVT tile leaves, larger hold
-  cells on the top's stream inputs).
-- The repair stage routes every signal net again, and from its last timing
-  to the final wires hold moved by -26 to +11 ps in top-13, mostly through
-  the clocks of the strip groups whose delay buffers the stage changes. The
-  last stage now swaps buffers of the launch clock path to their slower twin
-  where hold is still short. The route left two scan links of the output
-  stage at -14.7 ps, threshold recovery took them to -8.4 ps and the swaps
-  to +2.2 ps, the top's hold margin. Routing and extracting the changed clock nets before the stage's
-  hold repair would remove the cause; it was not done.
+- The repair stage routes every signal net again, and its last timing does
+  not hold on the final wires: in top-13 hold moved by -26 to +11 ps from
+  that timing to the final wires, mostly through the clocks of the strip
+  groups whose delay buffers the stage changes, and the last stage swapped
+  launch clock buffers to their slower twin to close two scan links. Top-14
+  ended at +10.3 ps at FF without such swaps. Routing and extracting the
+  changed clock nets before the stage's hold repair would remove the cause;
+  it was not done.
+- Threshold recovery times its swaps incrementally in one session, and after
+  some rounds that timing reads a worst setup slack of -536 ps (tile-7's
+  recovery log) that the final stage's fresh timing and sign-off do not
+  show (+10.1 ps and +6.8 ps). The put-back of swaps on paths under the
+  margin reads the same timing. The cause was not traced.
 - Sign-off on paths that start at a tile output (links, row feedthroughs,
   results) reads better than flat timing, since a Liberty view of a block
   holds a lumped-load arc where the tile's port buffer drives a long strip
@@ -176,12 +169,13 @@ For the first three, the only trace is in `m_axis_tdata` while
   in the top's configuration, the tile's latest clock to output only (the
   early view is for an integrator's own timer). Flat timing is the check of
   these paths (`runs/top_views.rst` for top-12).
-- Sign-off's DRC has checked 279 of the new top's 720 windows, with the
-  default draw of the release sign-off and seeds 87316 and 133161, and none
-  of the three runs found a marker outside the stock classes
+- Sign-off's DRC has checked 336 of top-14's 720 windows, with the default
+  draw of the release sign-off and seeds 1, 46666 and 46357, and none of the
+  four runs found a marker outside the stock classes
   (`runs/drc_windows.txt`). `make drc-seeds` plans 21 seed runs to reach
-  every window, at about 125 CPU minutes each, and the other 18 were not
-  run for this release. Release 1.0.1's top (top-12) had all 720 checked.
+  every window of top-14, at about 125 CPU minutes each, and the others
+  were not run for this release. Release 1.0.1's top (top-12) had all 720
+  checked.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
   TLAST beat in the second skid entry. The fault that freezes the stall on
