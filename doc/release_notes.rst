@@ -82,6 +82,10 @@ Left open in 1.1
   starts at the reset synchronizer's last stage, whose port gate holds the
   outputs low until reset ends, and the earliest at the output register
   (``doc/integration.rst``, Timing views). The views pass their check.
+- Threshold recovery's log prints a wrong worst setup slack after some
+  rounds, since OpenSTA's worst-slack call does not follow the cell swaps.
+  Its put-back searches paths and reads the right slack (README, Open
+  items).
 - Sign-off's tile views against flat timing on paths from tile outputs, the
   planted TLAST fault that the ``config`` run misses, and the missing metal
   fill, as in 1.0.1 (README, Open items).

@@ -157,11 +157,16 @@ For the first three, the only trace is in `m_axis_tdata` while
   ended at +10.3 ps at FF without such swaps. Routing and extracting the
   changed clock nets before the stage's hold repair would remove the cause;
   it was not done.
-- Threshold recovery times its swaps incrementally in one session, and after
-  some rounds that timing reads a worst setup slack of -536 ps (tile-7's
-  recovery log) that the final stage's fresh timing and sign-off do not
-  show (+10.1 ps and +6.8 ps). The put-back of swaps on paths under the
-  margin reads the same timing. The cause was not traced.
+- Threshold recovery prints, after some rounds, a worst setup slack that is
+  wrong: -728.9 ps after the first round on tile-7, where a path report in
+  the same session reads +13.1 ps (tile-7's recovery rerun in a session of
+  its own with a path report after that round), and the final stage's
+  fresh timing after all rounds reads +10.1 ps. The figure comes from OpenSTA's worst-slack call,
+  which does not follow the cell swaps, while the put-back of swaps on
+  paths under the margin searches paths and reads the right slack. The
+  log line still prints the wrong figure, and the slew guard at the top
+  counts slew violations through a call of the same kind, which was not
+  checked; sign-off's electrical check passes on top-14.
 - Sign-off on paths that start at a tile output (links, row feedthroughs,
   results) reads better than flat timing, since a Liberty view of a block
   holds a lumped-load arc where the tile's port buffer drives a long strip
