@@ -17,8 +17,9 @@ and the top with the 16 tile views at full size (run top-14), which includes
 release 1.1's goal: the cluster draws 83.106 mW on the workload at TT, at
 most 83.2 mW and 10.1% below release 1.0.1's 92.469 mW. The flat cluster,
 with the tile netlist in all 16 tiles, meets every target that `signoff`
-does not measure, on the same databases. What is still open is listed under
-Open items.
+does not measure, on the same databases, but sign-off's DRC has not yet
+reached every window of the top. What is still open is listed under Open
+items.
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ the own checks on the same databases. Slack is at SS with 5% derates and
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
 | hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | sign-off, `rebuilt` |
 | Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-14, tile-7, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | 336 of 720 windows checked by 4 runs (the default draw of the release sign-off and seeds 1, 46666 and 46357), no marker outside the stock classes; 384 open | top-14, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| DRC windows of the top | every window checked once | 618 of 720 windows checked by 12 runs (the default draw of the release sign-off and 11 seeds of `make drc-seeds`), no marker outside the stock classes; 102 open | top-14, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -174,12 +175,11 @@ For the first three, the only trace is in `m_axis_tdata` while
   in the top's configuration, the tile's latest clock to output only (the
   early view is for an integrator's own timer). Flat timing is the check of
   these paths (`runs/top_views.rst` for top-12).
-- Sign-off's DRC has checked 336 of top-14's 720 windows, with the default
-  draw of the release sign-off and seeds 1, 46666 and 46357, and none of the
-  four runs found a marker outside the stock classes
-  (`runs/drc_windows.txt`). `make drc-seeds` plans 21 seed runs to reach
-  every window of top-14, at about 125 CPU minutes each, and the others
-  were not run for this release. Release 1.0.1's top (top-12) had all 720
+- Sign-off's DRC has checked 618 of top-14's 720 windows, with the default
+  draw of the release sign-off and 11 of the 21 seeds that `make drc-seeds`
+  plans for top-14, and none of the 12 runs found a marker outside the
+  stock classes (`runs/drc_windows.txt`). The other 10 seed runs, at about
+  125 CPU minutes each, were not run for this release. Release 1.0.1's top (top-12) had all 720
   checked.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
