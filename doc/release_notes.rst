@@ -40,8 +40,8 @@ power, workload at TT                   4.628 mW        83.106 mW       5.07 / 9
 cells (placed, without fill)            13,266          11,188 own      13,269 / 14,629
 ======================================  ==============  ==============  ==============
 
-Sign-off's DRC of the new top ran on 618 of the die's 720 windows, in the
-default draw of the release sign-off and 11 further seeds, with no marker
+Sign-off's DRC of the new top ran on 697 of the die's 720 windows, in the
+default draw of the release sign-off and 16 further seeds, with no marker
 outside the stock classes (``runs/drc_windows.txt``).
 
 Changes since 1.0.1
@@ -75,7 +75,7 @@ Changes since 1.0.1
 Left open in 1.1
 ~~~~~~~~~~~~~~~~
 
-- Sign-off's DRC on 618 of the top's 720 windows. The other 10 seed runs
+- Sign-off's DRC on 697 of the top's 720 windows. The other 5 seed runs
   that ``make drc-seeds`` plans for top-14 were not run.
 - The top's early views lie up to 100.5 ps before its late views at SS
   (``m_axis_tlast``), against 41.4 ps in release 1.0.1. The latest arc

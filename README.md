@@ -63,7 +63,7 @@ the own checks on the same databases. Slack is at SS with 5% derates and
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
 | hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | sign-off, `rebuilt` |
 | Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-14, tile-7, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | 618 of 720 windows checked by 12 runs (the default draw of the release sign-off and 11 seeds of `make drc-seeds`), no marker outside the stock classes; 102 open | top-14, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| DRC windows of the top | every window checked once | 697 of 720 windows checked by 17 runs (the default draw of the release sign-off and 16 seeds of `make drc-seeds`), no marker outside the stock classes; 23 open | top-14, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -175,11 +175,12 @@ For the first three, the only trace is in `m_axis_tdata` while
   in the top's configuration, the tile's latest clock to output only (the
   early view is for an integrator's own timer). Flat timing is the check of
   these paths (`runs/top_views.rst` for top-12).
-- Sign-off's DRC has checked 618 of top-14's 720 windows, with the default
-  draw of the release sign-off and 11 of the 21 seeds that `make drc-seeds`
-  plans for top-14, and none of the 12 runs found a marker outside the
-  stock classes (`runs/drc_windows.txt`). The other 10 seed runs, at about
-  125 CPU minutes each, were not run for this release. Release 1.0.1's top (top-12) had all 720
+- Sign-off's DRC has checked 697 of top-14's 720 windows, with the default
+  draw of the release sign-off and 16 of the 21 seeds that `make drc-seeds`
+  plans for top-14, and none of the 17 runs found a marker outside the
+  stock classes (`runs/drc_windows.txt`). The 23 windows left need the
+  other 5 seeds (6770 128511 1136 194310 16), at about 125 CPU minutes
+  each, which were not run for this release. Release 1.0.1's top (top-12) had all 720
   checked.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
