@@ -533,6 +533,68 @@ the clock leaves, stall, reset, ``scan_en``, ``test_mode``, the scan chains and
 the straps. Each neighbour link, except the two ring turns, stays inside its
 channel and is at most 1.5 times the channel width long.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later functional change can be made
+in the metal layers alone. The spares come in sets, and every set holds the
+same cells. All are RVT, a flavour that both levels use already and the one
+that leaks least, since an unused spare draws only leakage.
+
+===========  =====  ===================================================================
+cell         count  use
+===========  =====  ===================================================================
+``SDFHx1``   1      a register bit, with the scan mux as its enable (SE the enable,
+                    SI the new data, D the held value through an inverter)
+``NAND2x1``  1      a changed enable or select, address decode
+``NOR2x1``   1      a changed enable or select, address decode
+``NAND3x1``  1      decode of three address bits
+``AOI22x1``  1      one bit of a two-way mux, with the inverters on its select and output
+``INVx1``    2      an inverted signal, the mux's select and output, the flop's held value
+``BUFx2``    1      a buffered signal
+``TIELOx1``  1      holds every input of the set low
+``TIEHIx1``  1      a constant one for a change, its output open
+===========  =====  ===================================================================
+
+A set has eight spares and its two tie cells, 1.09 um2 in all. The sets go
+in after global placement. The registers are grouped into bands of 12 um in
+y and, inside each band, bins of at most 11 um (tile) or 30 um (top) in x,
+and each bin gets one set at the middle of its registers. The set's cells
+then stand side by side in the row nearest that point, and legalization
+moves them to free sites. The rule is that every register lies within
+25 um, Manhattan from centre to centre, of a spare of every type.
+
+=====  ====  ======  =====  =============================  ====================
+level  sets  spares  flops  share of the standard cells    farthest register
+=====  ====  ======  =====  =============================  ====================
+tile   24    192     24     1.5%, 26.2 um2                 13.2 um
+top    28    224     28     2.8%, 30.6 um2                 20.2 um
+=====  ====  ======  =====  =============================  ====================
+
+The tile's bins follow from the 1.5% share, so its sets lie closer than the
+rule asks. The top's registers lie along two strips of about 570 um, and
+there the rule decides the count: a set is needed about every 40 um of each
+strip, and 1.5% (16 sets) would leave registers 40 um from a spare. Both
+take less than 3% of their level's free area.
+
+Every input of a set is on the net of the set's tie-low cell, and every
+output is open. The spare flop's clock pin is tied low as well, so the flop
+is no sink of the clock tree and draws no clock power. A flop whose clock
+toggles costs about 1.3 uW at TT, so clocking all 24 spares in each tile
+would take 0.5 mW, more than the cluster's power goal leaves. Once
+legalized, the spares are fixed and marked dont_touch, and so are their tie
+nets, so repair, threshold recovery, resizing and later legalization leave
+them as placed. Because the clock pins are not on a clock net, the tree
+builder never sees the dont_touch flops. The spare flops stay out of the
+scan chains, since an unused spare holds no state to test.
+
+A change uses a spare by cutting its pins from the tie net and wiring them
+to the new logic in metal. A spare flop that is used has its clock pin moved
+from the tie net to the nearest leaf net of its level's clock tree, which
+adds one sink to that leaf. The floorplan check holds both levels to this
+plan: the contents of every set, the distance rule, tied inputs and open
+outputs, the fixed and dont_touch state, and no spare in a chain.
+
 Clocking
 --------
 

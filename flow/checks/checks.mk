@@ -11,7 +11,7 @@ export TOP_MAX_ROUTING_LAYER ?= M7
 export TILE_START_UTILIZATION := $(TILE_UTILIZATION)
 
 .PHONY: ci check-model check-bench check-mutants check-floorplan check-floorplan-tile check-floorplan-top \
-  check-floorplan-bad early early-tile early-top
+  check-floorplan-bad check-floorplan-bad-top early early-tile early-top
 
 CI_STEPS := check-model check-bench ci-tile check-floorplan-tile check-floorplan-bad early-tile early-top \
   check-scan-tile check-reset-x check-reset-x-bad
@@ -29,7 +29,7 @@ check-bench:
 	$(SIGNOFF) run signoff/stc_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/stc_tile_bench
 
 # Floorplan and scan targets of the placed levels
-check-floorplan: check-floorplan-tile check-floorplan-top
+check-floorplan: check-floorplan-tile check-floorplan-top check-floorplan-bad check-floorplan-bad-top
 
 check-floorplan-tile: $(TILE_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) tile $< --floorplan $(TILE_DIR)/2_floorplan.odb
@@ -37,16 +37,31 @@ check-floorplan-tile: $(TILE_DIR)/4_place.odb
 check-floorplan-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) top $<
 
-# The floorplan check must fail on a tile with a pin half a track off
-check-floorplan-bad: $(TILE_DIR)/4_place.odb
+# Bad inputs of the floorplan check: label, level, fault, database, planted text
+define floorplan_bad
 	@mkdir -p $(CHECK_DIR)
-	$(OPENROAD) -python -no_init -no_splash -exit tests/cases/break_floorplan.py tile $< $(CHECK_DIR)/bad_tile.odb
-	@if $(FLOORPLAN_CHECK) tile $(CHECK_DIR)/bad_tile.odb --floorplan $(TILE_DIR)/2_floorplan.odb \
-	    > $(CHECK_DIR)/bad_tile.log 2>&1; then \
-	  cat $(CHECK_DIR)/bad_tile.log; echo "FAIL: the floorplan check passed a tile with a pin off its track"; exit 1; \
+	$(OPENROAD) -python -no_init -no_splash -exit tests/cases/break_floorplan.py $(2) $(3) $(4) $(CHECK_DIR)/bad_$(3).odb
+	@if $(FLOORPLAN_CHECK) $(2) $(CHECK_DIR)/bad_$(3).odb $(if $(filter tile,$(2)),--floorplan $(TILE_DIR)/2_floorplan.odb) \
+	    > $(CHECK_DIR)/bad_$(3).log 2>&1; then \
+	  cat $(CHECK_DIR)/bad_$(3).log; echo "FAIL: the floorplan check passed $(1)"; exit 1; \
 	fi
-	@grep FAIL: $(CHECK_DIR)/bad_tile.log
-	@echo "floorplan check fails on the bad tile, as it must"
+	@if ! grep -q 'floorplan targets $(2): FAIL' $(CHECK_DIR)/bad_$(3).log || ! grep -qF -- '$(5)' $(CHECK_DIR)/bad_$(3).log; then \
+	  tail -5 $(CHECK_DIR)/bad_$(3).log; echo "FAIL: the floorplan check did not name the fault in $(1)"; exit 1; \
+	fi
+	@grep -F -- '$(5)' $(CHECK_DIR)/bad_$(3).log | head -3
+	@echo "floorplan check fails on $(1), as it must"
+endef
+
+# The tile's bad inputs: a pin half a track off, a spare input off its tie
+# net, and every spare set moved to one corner
+check-floorplan-bad: $(TILE_DIR)/4_place.odb
+	$(call floorplan_bad,a tile with a pin off its track,tile,pin_off_track,$<,do not mirror)
+	$(call floorplan_bad,a tile with a floating spare input,tile,spare_input_floating,$<,is not tied by its set)
+	$(call floorplan_bad,a tile with its spare sets moved away,tile,spare_sets_moved,$<,um from the nearest)
+
+# The top's bad input: one spare set moved from the middle of the north strip
+check-floorplan-bad-top: $(TOP_DIR)/4_place.odb
+	$(call floorplan_bad,a top with a spare set moved away,top,spare_set_moved,$<,um from the nearest)
 
 # Constraints and taps before routing, on every level
 early: early-tile early-top

@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter
 
 import odb
 
@@ -152,8 +153,14 @@ def driver_port(net, seen=None):
 
 # Scan chains
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 def trace_chains(block, first_chain, chains, plain_pattern):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and not inst.getMaster().isBlock()]
+    spares = [inst for inst in flops if is_spare(inst)]
+    flops = [inst for inst in flops if not is_spare(inst)]
     scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
     plain = [inst for inst in flops if inst not in scan_flops and not inst.getMaster().getName().startswith("ICG")]
     for inst in plain:
@@ -197,8 +204,125 @@ def trace_chains(block, first_chain, chains, plain_pattern):
     for inst in scan_flops:
         if inst.getName() not in on_chain:
             fail(f"scan: {inst.getName()} is on no chain")
+    for inst in spares:
+        if inst.getName() in on_chain:
+            fail(f"scan: spare flop {inst.getName()} is on chain {on_chain[inst.getName()]}")
     notes.append(f"scan: {len(scan_flops)} scan flops, {len(plain)} plain flops, chains {lengths}")
+    notes.append(f"scan: {len(spares)} spare flops off the chains, since an unused spare holds no state to test")
     return scan_flops
+
+
+# Spare cells
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def check_spares(block):
+    words = setting("SPARE_SET").split()
+    flavour = setting("SPARE_VT")
+    plan = {f"{words[i]}_ASAP7_75t_{flavour}": int(words[i + 1]) for i in range(0, len(words) - 1, 2)}
+    ties = {setting("SPARE_TIE_CELL"), setting("SPARE_TIE_HI_CELL")}
+    limit = float(setting("SPARE_DISTANCE_UM") or 0) * block.getDbUnitsPerMicron()
+
+    # Sets and their contents
+    sets = {}
+    for inst in block.getInsts():
+        if not is_spare(inst):
+            continue
+        match = re.match(r"spare_(\d+)_", inst.getName())
+        if match is None:
+            fail(f"spares: {inst.getName()} belongs to no set")
+            continue
+        sets.setdefault(match.group(1), []).append(inst)
+    if not sets:
+        fail("spares: the level holds no spare cells")
+        return
+    by_type = {master: [] for master in plan}
+    for key, members in sorted(sets.items()):
+        counts = Counter(inst.getMaster().getName() for inst in members)
+        logic = {master: count for master, count in counts.items() if master not in ties}
+        if logic != plan:
+            fail(f"spares: set {key} holds {dict(sorted(logic.items()))}, planned {plan}")
+        if sorted(master for master in counts if master in ties) != sorted(ties) or \
+                any(counts[master] != 1 for master in ties if master in counts):
+            fail(f"spares: set {key} does not hold one tie-low and one tie-high cell")
+        for inst in members:
+            master = inst.getMaster().getName()
+            if master in by_type:
+                by_type[master].append(centre(inst))
+            check_spare_cell(inst, members, ties)
+    cells = sum(len(points) for points in by_type.values())
+    flops = sum(len(points) for master, points in by_type.items() if block.getDb().findMaster(master).isSequential())
+    standard = sum(1 for inst in block.getInsts()
+                   if not inst.getMaster().isBlock()
+                   and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")
+                   and not re.match(r"(FILLER|DECAP|TAPCELL)", inst.getMaster().getName()))
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for members in sets.values() for inst in members) / block.getDbUnitsPerMicron() ** 2
+    if flops < 8:
+        fail(f"spares: {flops} spare flops, planned at least 8")
+    notes.append(f"spares: {len(sets)} sets, {cells} cells ({100 * cells / standard:.2f}% of {standard} standard cells), "
+                 f"{flops} flops, {area:.1f} um2 with their ties")
+
+    # Distance from every register to a spare of each type
+    registers = [inst for inst in block.getInsts()
+                 if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+                 and not inst.getMaster().getName().startswith("ICG") and not is_spare(inst)]
+    worst = 0.0
+    far = 0
+    for inst in registers:
+        x, y = centre(inst)
+        for master, points in by_type.items():
+            if not points:
+                continue
+            distance = min(abs(x - px) + abs(y - py) for px, py in points)
+            worst = max(worst, distance)
+            if distance > limit:
+                far += 1
+                if far <= 10:
+                    fail(f"spares: {inst.getName()} lies {micron(block, distance):.1f} um from the nearest {master}")
+    if far > 10:
+        fail(f"spares: {far - 10} more registers lie too far from a spare")
+    for master, points in by_type.items():
+        if not points:
+            fail(f"spares: no {master} in the level")
+    notes.append(f"spares: every one of {len(registers)} registers within {micron(block, worst):.1f} um of a spare "
+                 f"of each type (limit {micron(block, limit):.0f} um)" if far == 0 else
+                 f"spares: {far} register and type pairs beyond {micron(block, limit):.0f} um")
+
+
+def check_spare_cell(inst, members, ties):
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    if not inst.isDoNotTouch():
+        fail(f"spares: {name} is not dont_touch")
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        fail(f"spares: {name} is {inst.getPlacementStatus()}, not fixed")
+    own = {member.getId() for member in members}
+    for iterm in inst.getITerms():
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            if net is None:
+                fail(f"spares: {name}/{pin} is not on a supply net")
+            continue
+        if iterm.isInputSignal():
+            drivers = [] if net is None else [other for other in net.getITerms() if other.isOutputSignal()]
+            if net is None or net.getBTerms() or len(drivers) != 1 or \
+                    drivers[0].getInst().getMaster().getName() not in ties or \
+                    drivers[0].getInst().getId() not in own:
+                fail(f"spares: input {name}/{pin} is not tied by its set's tie cell")
+            elif not net.isDoNotTouch():
+                fail(f"spares: tie net {net.getName()} is not dont_touch")
+        elif iterm.isOutputSignal() and net is not None:
+            loads = [other for other in net.getITerms() if other.isInputSignal()]
+            if master in ties:
+                if net.getBTerms() or any(load.getInst().getId() not in own for load in loads):
+                    fail(f"spares: tie cell {name} drives cells outside its set")
+            elif loads or net.getBTerms():
+                fail(f"spares: output {name}/{pin} drives a load")
 
 
 # Tile
@@ -313,6 +437,7 @@ def check_tile(floorplan_path, placed_path):
                 fail(f"layers: supply pin {term.getName()} on {sorted(layers)}, planned M6")
 
     trace_chains(block, 0, 2, r"^$")
+    check_spares(block)
 
 
 # Top
@@ -420,6 +545,7 @@ def check_top(placed_path):
         fail(f"layers: top signal routing ends at {setting('TOP_MAX_ROUTING_LAYER')}, planned M7")
 
     trace_chains(block, 2 * tiles_expected, 4, r"u_reset_sync")
+    check_spares(block)
 
 
 def main():

@@ -77,6 +77,20 @@ export CLUSTER_SIDE_MARGIN_UM := 8.0
 # Scan
 export SCAN_MAX_CHAIN := 1000
 
+# Spare cells
+# One set holds a scan flop, whose scan mux serves as a register enable, the
+# gates for a changed enable, select or decode, a mux bit (AOI22 with the
+# inverters) and a buffer, all RVT, with a tie-high cell kept for a new
+# constant. Sets go one to each bin of registers, of SPARE_BAND_UM in y and
+# a level's own width in x (doc/spec.rst, Spare cells).
+export SPARE_SET := SDFHx1 1 NAND2x1 1 NOR2x1 1 NAND3x1 1 AOI22x1 1 INVx1 2 BUFx2 1
+export SPARE_VT := R
+export SPARE_TIE_CELL := TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HI_CELL := TIEHIx1_ASAP7_75t_R
+export SPARE_BAND_UM := 12
+export SPARE_DISTANCE_UM := 25
+SPARE_ENV := SPARE_SET SPARE_VT SPARE_TIE_CELL SPARE_TIE_HI_CELL SPARE_BAND_UM
+
 # OpenROAD stage: script, log, lines of the log to show, settings for the run
 define run_openroad
 	@mkdir -p $(dir $(2))

@@ -9,12 +9,17 @@ source flow/common/design_setup.tcl
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Spare cells
+set spare_bin_um $::env(TILE_SPARE_BIN_UM)
+source flow/common/spare_cells.tcl
 global_connect
 
 # Legalization
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_hold
 estimate_parasitics -placement
 
 write_verilog $::env(TILE_DIR)/4_place.v
@@ -25,6 +30,7 @@ set cells 0
 set slvt 0
 set flops 0
 set taps 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match TAPCELL* $master]} {
@@ -32,16 +38,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   incr cells
+  if {[string match spare_* [$inst getName]] && ![string match TIE* $master]} {
+    incr spares
+  }
   if {[string match *_ASAP7_75t_SL $master]} {
     incr slvt
   }
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }
 set report [open $::env(TILE_DIR)/4_place.rpt w]
 puts $report [format "cells %d" $cells]
 puts $report [format "taps %d" $taps]
+puts $report [format "spare_cells %d" $spares]
 puts $report [format "scan_flops %d" $flops]
 puts $report [format "slvt_cells %d" $slvt]
 puts $report [format "slvt_share_pct %.2f" [expr {100.0 * $slvt / $cells}]]

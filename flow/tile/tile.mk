@@ -58,6 +58,7 @@ export TILE_PLACE_PADDING := 0
 export TILE_GPL_KEEP_RESIZE ?= 1.0
 export SCAN_CHAINS := 2
 export SCAN_STRIPE_UM := 5.0
+export TILE_SPARE_BIN_UM := 11
 
 # Clock tree
 # Leaves drive up to TILE_CTS_LEAF_SINKS registers and trunk buffers up to
@@ -112,7 +113,7 @@ TILE_PDN_ENV := $(TILE_OPENROAD_ENV) TILE_PDN_M5_WIDTH TILE_PDN_M5_SPACING TILE_
   TILE_PDN_M5_OFFSET TILE_PDN_M6_WIDTH TILE_PDN_M6_SPACING TILE_PDN_M6_PITCH TILE_PDN_M6_OFFSET
 TILE_GLOBAL_PLACE_ENV := $(TILE_OPENROAD_ENV) TILE_FLOW_SDC TILE_PLACE_DENSITY TILE_PLACE_PADDING TILE_GPL_KEEP_RESIZE SCAN_CHAINS \
   SCAN_STRIPE_UM SCAN_MAX_CHAIN
-TILE_PLACE_ENV := $(TILE_OPENROAD_ENV) TILE_FUNC_SDC
+TILE_PLACE_ENV := $(TILE_OPENROAD_ENV) TILE_FUNC_SDC $(SPARE_ENV) TILE_SPARE_BIN_UM
 TILE_CTS_ENV := $(TILE_OPENROAD_ENV) LIBS_FF TILE_FLOW_SDC TILE_CTS_LEAF_SINKS TILE_CTS_TRUNK_SINKS \
   TILE_CTS_ROOT_CELL TILE_CTS_TRUNK_CELL TILE_CTS_BRANCH_CELL TILE_CTS_LEAF_CELL TILE_CTS_GATE_MATCH_CELL \
   TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_EDGE_HOLD_MARGIN TILE_HOLD_CELLS
@@ -159,8 +160,8 @@ $(TILE_DIR)/4_1_global_place.stamp: $(TILE_DIR)/3_pdn.odb FORCE
 	  flow/common/design_setup.tcl $(TILE_FLOW_SDC_FILES) --env $(TILE_GLOBAL_PLACE_ENV)
 
 $(TILE_DIR)/4_place.stamp: $(TILE_DIR)/4_1_global_place.odb FORCE
-	@$(STAMP) $@ --files $< flow/tile/place.tcl flow/common/liberty.tcl flow/common/design_setup.tcl \
-	  $(TILE_FLOW_SDC_FILES) $(TILE_FUNC_SDC) --env $(TILE_PLACE_ENV)
+	@$(STAMP) $@ --files $< flow/tile/place.tcl flow/common/spare_cells.tcl flow/common/liberty.tcl \
+	  flow/common/design_setup.tcl $(TILE_FLOW_SDC_FILES) $(TILE_FUNC_SDC) --env $(TILE_PLACE_ENV)
 
 $(TILE_DIR)/5_cts.stamp: $(TILE_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ --files $< flow/tile/cts.tcl flow/tile/clock_tree.tcl flow/tile/repair.tcl flow/tile/stage_report.tcl \

@@ -46,6 +46,10 @@ detailed_placement -max_displacement {100 60}
 estimate_parasitics -placement
 repair_design
 
+# Spare cells
+set spare_bin_um $::env(TOP_SPARE_BIN_UM)
+source flow/common/spare_cells.tcl
+
 # Final legalization
 # The second repair can again leave a buffer over a tile, as far from a row
 # as in the first round.
@@ -76,6 +80,7 @@ foreach box [concat $channels [$region getBoundaries]] {
 if {[llength $strays]} {
   error "place: [llength $strays] cells in the channels: [lrange $strays 0 9]"
 }
+spare_hold
 
 # Cell count, flavours and strip utilization
 # The strips are the core outside the tile rows and the row channel.

@@ -38,7 +38,10 @@ TOP_SCAN_ENV := SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_PORT_OFFSET=$(TOP_SCAN_PORT_
   SCAN_STRIPE_UM=$(TOP_SCAN_STRIPE_UM)
 
 # Placement
+# Spare sets go one to each TOP_SPARE_BIN_UM of strip. The strips are thin,
+# so a register lies at most half a bin and half a strip from its set.
 export TOP_PLACE_DENSITY := 0.5
+export TOP_SPARE_BIN_UM := 30
 
 # Clock tree
 # The trunk, the spine and the tile leaves are fixed by script. The strips'
@@ -142,7 +145,7 @@ TOP_FLOORPLAN_ENV := $(TOP_OPENROAD_ENV) TRACKS_TCL SITE TAP_CELL PORT_BUFFER_CE
   CLUSTER_ASPECT CLUSTER_COLUMN_CHANNEL_UM CLUSTER_ROW_CHANNEL_UM CLUSTER_SIDE_MARGIN_UM
 TOP_PDN_ENV := $(TOP_OPENROAD_ENV) PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9
 TOP_PLACE_ENV := $(TOP_OPENROAD_ENV) PORT_BUFFER_CELL TOP_PLACE_DENSITY SCAN_MAX_CHAIN TOP_SCAN_CHAINS \
-  TOP_SCAN_PORT_OFFSET TOP_SCAN_STRIPE_UM
+  TOP_SCAN_PORT_OFFSET TOP_SCAN_STRIPE_UM $(SPARE_ENV) TOP_SPARE_BIN_UM
 TOP_ROUTE_ENV := $(TOP_OPENROAD_ENV) LIBS_FF TILE TILE_LIB_SS TILE_LIB_FF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
   TOP_GRT_ADJUSTMENT TOP_FILL_CELLS TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS \
   TOP_CTS_MATCH_CORNER TOP_CTS_DELAY_STEP_PS TOP_CTS_DELAY_CELL
@@ -188,7 +191,7 @@ $(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ --files $< flow/top/pdn.tcl flow/common/liberty.tcl --env $(TOP_PDN_ENV)
 
 $(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ --files $< $(TILE_LIB_SS) flow/top/place.tcl $(TOP_SCAN_STITCH_TCL) flow/common/liberty.tcl \
+	@$(STAMP) $@ --files $< $(TILE_LIB_SS) flow/top/place.tcl flow/common/spare_cells.tcl $(TOP_SCAN_STITCH_TCL) flow/common/liberty.tcl \
 	  flow/common/design_setup.tcl $(TOP_SDC_FILES) --env $(TOP_PLACE_ENV)
 
 $(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb FORCE
