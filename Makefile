@@ -74,6 +74,7 @@ check-scan-bad:
 	@$(PYTHON) tests/cases/scan_break.py si $(SCAN_TILE_NETLIST) $(SIM_BAD_DIR)/tile_si.v
 	@$(PYTHON) tests/cases/scan_break.py se $(SCAN_TILE_NETLIST) $(SIM_BAD_DIR)/tile_se.v
 	@$(PYTHON) tests/cases/scan_break.py port $(SCAN_TOP_NETLIST) $(SIM_BAD_DIR)/top_port.v
+	@$(PYTHON) tests/cases/scan_break.py spare $(SCAN_TILE_NETLIST) $(SIM_BAD_DIR)/tile_spare.v
 	$(call expect_failure,scan_si,a tile with one flop skipped,\
 	  $(SCAN_SHIFT) --netlist $(SIM_BAD_DIR)/tile_si.v --work $(SIM_BAD_DIR)/scan_si,forks to)
 	$(call expect_failure,scan_se,a tile with one scan enable tied low,\
@@ -81,6 +82,8 @@ check-scan-bad:
 	$(call expect_failure,scan_port,a top with tile 0's scan inputs swapped,\
 	  $(SCAN_SHIFT_TOP) --netlist $(SIM_BAD_DIR)/top_port.v --bind model --work $(SIM_BAD_DIR)/scan_port,\
 	  enters gen_tile[0].u_tile scan_in[1])
+	$(call expect_failure,scan_spare,a tile with a spare flop spliced into a chain,\
+	  $(SCAN_SHIFT) --netlist $(SIM_BAD_DIR)/tile_spare.v --work $(SIM_BAD_DIR)/scan_spare,is on a chain)
 	@echo "PASS: the scan shift check fails on every deliberate fault"
 
 check-reset-x-bad:

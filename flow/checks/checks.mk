@@ -53,11 +53,12 @@ define floorplan_bad
 endef
 
 # The tile's bad inputs: a pin half a track off, a spare input off its tie
-# net, and every spare set moved to one corner
+# net, every spare set moved to one corner, and a spare flop in a chain
 check-floorplan-bad: $(TILE_DIR)/4_place.odb
 	$(call floorplan_bad,a tile with a pin off its track,tile,pin_off_track,$<,do not mirror)
 	$(call floorplan_bad,a tile with a floating spare input,tile,spare_input_floating,$<,is not tied by its set)
 	$(call floorplan_bad,a tile with its spare sets moved away,tile,spare_sets_moved,$<,um from the nearest)
+	$(call floorplan_bad,a tile with a spare flop in a chain,tile,spare_on_chain,$<,spare flop spare_000_sdfhx1_0 is on chain)
 
 # The top's bad input: one spare set moved from the middle of the north strip
 check-floorplan-bad-top: $(TOP_DIR)/4_place.odb

@@ -7,6 +7,9 @@ options.lefdef_config.macro_resolution_mode = 1
 # Supply wires on a datatype of their own, so that the picture can leave
 # them out
 options.lefdef_config.special_routing_datatype = 5
+# Instance names, for the spare cells' markers
+options.lefdef_config.produce_instance_names = True
+options.lefdef_config.instance_property_name = "name"
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -20,10 +23,18 @@ kinds = {
     "tie": ("#29a35a", "#29a35a"),
     "tap": ("#c8c8c8", "#c8c8c8"),
     "logic": ("#f2a93b", "#f2a93b"),
+    "spare": ("#d000d0", "#6a006a"),
 }
 layers = {kind: layout.layer(1000 + index, 0) for index, kind in enumerate(kinds)}
+show_spares = globals().get("spares") == "1"
+spare_sets = {}
 for instance in top.each_inst():
     name = instance.cell.name
+    instance_name = str(instance.property("name") or "")
+    if show_spares and instance_name.startswith("spare_"):
+        key = instance_name.split("_")[1]
+        spare_sets[key] = spare_sets.get(key, pya.Box()) + instance.bbox()
+        continue
     if name == "stc_tile":
         kind = "tile"
     elif "_ASAP7_75t_" not in name:
@@ -39,6 +50,14 @@ for instance in top.each_inst():
     else:
         kind = "logic"
     top.shapes(layers[kind]).insert(instance.bbox())
+
+# Each spare set as a square marker of spare_marker_um around its cells
+marker = int(float(globals().get("spare_marker_um", "3")) / layout.dbu / 2)
+for box in spare_sets.values():
+    centre = box.center()
+    top.shapes(layers["spare"]).insert(pya.Box(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker))
+if show_spares and not spare_sets:
+    raise RuntimeError(f"no spare cells in {def_file}")
 
 view = pya.LayoutView()
 index = view.show_layout(layout, False)

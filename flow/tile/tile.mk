@@ -139,7 +139,7 @@ tile-power: $(TILE_DIR)/6_3_power.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_VIEWS)/$(TILE).lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
-tile-image: $(TILE_DIR)/6_final.png
+tile-image: $(TILE_DIR)/6_final.png $(TILE_DIR)/6_final_spares.png
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and the values of its
@@ -257,6 +257,14 @@ $(TILE_DIR)/6_final.png: $(TILE_DIR)/6_final.png.stamp
 	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS))" -rd image_file=$@ -rd width=2000 -rd wires=1 \
 	  > $(TILE_LOGS)/6_final_image.log 2>&1 \
 	  || { tail -20 $(TILE_LOGS)/6_final_image.log; echo "FAILED: tile image, see $(TILE_LOGS)/6_final_image.log"; exit 1; }
+
+# The same without wires, with a marker on each spare set
+$(TILE_DIR)/6_final_spares.png: $(TILE_DIR)/6_final.png.stamp
+	@echo "klayout flow/common/layout_image.py, spares"
+	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(TILE_DIR)/6_final.def \
+	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS))" -rd image_file=$@ -rd width=2000 -rd spares=1 -rd spare_marker_um=2 \
+	  > $(TILE_LOGS)/6_final_spares_image.log 2>&1 \
+	  || { tail -20 $(TILE_LOGS)/6_final_spares_image.log; echo "FAILED: tile spares image, see $(TILE_LOGS)/6_final_spares_image.log"; exit 1; }
 
 # Views for the top level
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/views.stamp

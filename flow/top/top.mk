@@ -177,7 +177,7 @@ top-eco: $(TOP_DIR)/6_3_eco.odb
 top-hold-eco: $(TOP_DIR)/6_4_hold_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
-top-image: $(TOP_DIR)/4_place.png $(TOP_DIR)/6_final.png
+top-image: $(TOP_DIR)/4_place.png $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_spares.png
 
 # Stamps
 $(TOP_DIR)/1_synth.stamp: FORCE
@@ -300,6 +300,14 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.png.stamp
 	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF))" -rd image_file=$@ -rd width=3000 -rd wires=1 \
 	  > $(TOP_LOGS)/6_final_image.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/6_final_image.log; echo "FAILED: top image, see $(TOP_LOGS)/6_final_image.log"; exit 1; }
+
+# The same without wires, with a marker on each spare set
+$(TOP_DIR)/6_final_spares.png: $(TOP_DIR)/6_final.png.stamp
+	@echo "klayout flow/common/layout_image.py, spares"
+	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_DIR)/6_final.def \
+	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF))" -rd image_file=$@ -rd width=3000 -rd spares=1 -rd spare_marker_um=6 \
+	  > $(TOP_LOGS)/6_final_spares_image.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/6_final_spares_image.log; echo "FAILED: top spares image, see $(TOP_LOGS)/6_final_spares_image.log"; exit 1; }
 
 # Picture of the placed top level
 $(TOP_DIR)/4_place.png.stamp: $(TOP_DIR)/4_place.odb FORCE

@@ -43,6 +43,22 @@ elif fault == "spare_input_floating":
     pin.disconnect()
     net.setDoNotTouch(True)
     inst.setDoNotTouch(True)
+elif fault == "spare_on_chain":
+    # The first spare flop spliced into a chain ahead of a chain flop
+    spare = block.findInst("spare_000_sdfhx1_0")
+    chain_flop = next(inst for inst in block.getInsts()
+                      if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")
+                      and inst.findITerm("SI").getNet() is not None
+                      and any(other.getMTerm().getName() == "QN" for other in inst.findITerm("SI").getNet().getITerms()))
+    feed = chain_flop.findITerm("SI").getNet()
+    spare.setDoNotTouch(False)
+    spare.findITerm("SI").getNet().setDoNotTouch(False)
+    spare.findITerm("SI").disconnect()
+    spare.findITerm("SI").connect(feed)
+    chain_flop.findITerm("SI").disconnect()
+    splice = odb.dbNet_create(block, "spare_splice")
+    spare.findITerm("QN").connect(splice)
+    chain_flop.findITerm("SI").connect(splice)
 elif fault == "spare_sets_moved":
     # Every set of the tile to the core's south-west corner
     core = block.getCoreArea()

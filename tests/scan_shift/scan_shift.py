@@ -88,7 +88,7 @@ def describe(terminal):
     return name
 
 
-def trace(module, tile_chains=None, max_chain=1000):
+def trace(module, tile_chains=None, max_chain=1000, spare_pattern=""):
     """Chains of one level, from each scan_in bit to its scan_out bit"""
     chains = []
     used_flops = set()
@@ -141,8 +141,12 @@ def trace(module, tile_chains=None, max_chain=1000):
             raise ScanError(f"{module.name}: chain {chain} holds {length} flops, over {max_chain}")
         chains.append((length, inversions % 2, tiles))
 
-    # every scan flop and every tile chain once
+    # every scan flop and every tile chain once, spare flops on none
     scan_flops = {name for name, cell in module.cells.items() if SCAN_FLOP.match(cell["type"])}
+    spares = {name for name in scan_flops if spare_pattern and fnmatch.fnmatch(name, spare_pattern)}
+    if spares & used_flops:
+        raise ScanError(f"{module.name}: spare flop {sorted(spares & used_flops)[0]} is on a chain")
+    scan_flops -= spares
     outside = sorted(scan_flops - used_flops)
     if outside:
         raise ScanError(f"{module.name}: {len(outside)} scan flops in no chain, first {outside[0]}")
@@ -151,6 +155,9 @@ def trace(module, tile_chains=None, max_chain=1000):
         for tile_bit in range(2):
             if (instance, tile_bit) not in used_tile_ports:
                 raise ScanError(f"{module.name}: no chain passes {instance} scan_in[{tile_bit}]")
+    if spares:
+        print(f"{module.name}: {len(spares)} spare flops off the chains, since an unused spare holds no state "
+              f"to test: {', '.join(sorted(spares))}")
     return chains, len(scan_flops)
 
 
@@ -183,6 +190,7 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     parser.add_argument("--max-chain", type=int, default=1000)
     parser.add_argument("--keep-pattern", default="")
+    parser.add_argument("--spare-pattern", default="spare_*", help="spare flops, which stay off the chains")
     parser.add_argument("--checked-bits", type=int, default=64)
     parser.add_argument("--jobs", type=int, default=1, help="simulation runs side by side")
     parser.add_argument("--timeout", type=int, default=600)
@@ -217,17 +225,17 @@ def check(args):
             raise ScanError("a top-level netlist needs --tile-netlist and --tile-model")
         tile = Module(TILE, modules[TILE])
         check_plain_flops(tile, "")
-        tile_chains, tile_flops = trace(tile, max_chain=args.max_chain)
+        tile_chains, tile_flops = trace(tile, max_chain=args.max_chain, spare_pattern=args.spare_pattern)
         top = Module(TOP, modules[TOP])
         check_plain_flops(top, args.keep_pattern)
-        chains, top_flops = trace(top, [chain[:2] for chain in tile_chains], args.max_chain)
+        chains, top_flops = trace(top, [chain[:2] for chain in tile_chains], args.max_chain, args.spare_pattern)
         level = TOP
         tile_count = sum(1 for cell in top.cells.values() if cell["type"] == TILE)
         flop_count = top_flops + tile_count * tile_flops
     elif TILE in modules:
         tile = Module(TILE, modules[TILE])
         check_plain_flops(tile, args.keep_pattern)
-        chains, flop_count = trace(tile, max_chain=args.max_chain)
+        chains, flop_count = trace(tile, max_chain=args.max_chain, spare_pattern=args.spare_pattern)
         tile_chains = chains
         tile_count = 0
         level = TILE
