@@ -424,6 +424,55 @@ packet takes effect for every row after it and for none before it, and the
 cluster holds ``s_axis_tready`` low while it drains and applies the packet.
 The full sequence is in the Cesme-STC interface, under Configuration.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a change in the metal layers alone, by the
+plan in the specification (Floorplan, Spare cells). Each set holds one
+``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``NAND3x1``, ``AOI22x1`` and ``BUFx2``,
+two ``INVx1``, and a ``TIELOx1`` and ``TIEHIx1``, all RVT. Every tile holds 24
+sets (192 spares), and the top holds 28 (224 spares). The tile's sets lie
+in four bands of six across the core. The top has 18 sets along the north
+strip and 8 in the south strip, where its registers lie, and one in each
+side margin beside the reset registers there.
+
+=====  ===========================================  =================================
+level  instances                                    nets
+=====  ===========================================  =================================
+tile   ``spare_NNN_<cell>_K``, ``spare_NNN_tie_lo``  ``spare_NNN_low`` (all inputs of
+       and ``spare_NNN_tie_hi`` in ``stc_tile``     the set)
+top    the same names in ``cesme_stc``              the same
+=====  ===========================================  =================================
+
+A query for ``spare_*`` finds every spare, its tie cells and its tie net.
+All spares are fixed and marked dont_touch, their outputs are open, and
+their inputs, the spare flops' clock pins too, sit on their set's tie-low
+net. The spare flops are on no scan chain. The spares add only leakage, a few
+nW for each set at TT.
+
+A metal-only change in a tile is made once in the tile master, so it holds
+in all 16 tiles, and the tile's views and the top's timing must be renewed.
+For a change, the spare pins are cut from their tie net and wired to the
+new logic, and the outputs of the logic that is taken out are left open or
+tied. The usual patterns are these:
+
+- A changed enable or select takes the ``NAND2x1`` or ``NOR2x1`` of the set
+  nearest the register, with an ``INVx1`` where the polarity is wrong.
+- A mux bit is the ``AOI22x1`` with one ``INVx1`` on the select and one on the
+  output.
+- A new register bit with an enable is the ``SDFHx1`` with SE as the enable,
+  SI as the new data and D from its own QN through an ``INVx1``. Its clock
+  pin moves from the tie net to the nearest leaf net of the level's clock
+  tree. The flop must keep its place on no chain, or the chain must be
+  stitched again, and the test vectors renewed.
+- A signal that needs inverting or driving takes the ``INVx1`` or ``BUFx2``.
+
+A new connection is routed with the router's incremental mode on the routed
+database, and the changed level is then signed off again with its GDS
+streamed anew. The ``frozen`` check of sign-off can hold such a change to
+the base layers (``base_layers``), with the used spares listed under its
+``except``.
+
 Known risks
 -----------
 

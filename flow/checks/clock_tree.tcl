@@ -57,12 +57,13 @@ set late_sum 0.0
 set middle_sum 0.0
 set top_flops 0
 set top_middle_sum 0.0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set arrival [late $pin]
   set latency [middle $pin]
   if {$arrival eq "" || abs($arrival) > 1e20} {
-    incr unclocked
+    incr [expr {[regexp {(^|/)spare_[0-9]+_} $name] ? "spare_flops" : "unclocked"}]
     continue
   }
   if {$arrival > $insertion} {
@@ -128,6 +129,7 @@ if {$flops && $top_flops} {
   puts [format "top level's own %d flops, midway between early and late: mean %.1f ps" \
     $top_flops [expr {$top_middle_sum / $top_flops}]]
 }
+puts "spare flops: $spare_flops unclocked and left out, their clock pins tied low by the spare plan"
 puts [format "skew: %.1f ps, from %.1f at %s to %.1f at %s (limit %s)" $skew $lowest $lowest_pin $highest $highest_pin $::env(CLOCK_MAX_SKEW_PS)]
 puts [format "adjacent tiles: %.1f ps between strips %s (limit %s)" $adjacent $adjacent_pair $::env(CLOCK_MAX_ADJACENT_PS)]
 # The two budgets split the insertion limit between the levels. They are

@@ -52,6 +52,8 @@ set report_registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {$cell eq $::env(TILE) || [string match ICG* $cell]} continue
+  # A spare flop's clock pin sits on its set's tie net
+  if {[string match spare_*_low [get_full_name [get_nets -of_objects $pin]]]} continue
   lappend report_registers $pin
 }
 
