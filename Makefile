@@ -101,7 +101,7 @@ check-reset-x-bad:
 # scan and reset checks' do.
 SIGNOFF_STEPS := signoff-tile signoff-top own-checks own-checks-bad check-flat-classes check-floorplan check-scan \
   check-scan-bad check-reset-x check-reset-x-bad check-handoff-liberty check-handoff-liberty-bad \
-  power-breakdown power-breakdown-bad
+  power-breakdown power-breakdown-bad check-vt-guard
 FINAL_NETLISTS := SCAN_TILE_NETLIST=build/stc_tile/6_final.v SCAN_TOP_NETLIST=build/cesme_stc/6_final.v
 
 .PHONY: signoff signoff-tile signoff-top

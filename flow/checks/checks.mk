@@ -480,3 +480,39 @@ power-breakdown-bad: power-breakdown
 	$(call own_check_bad,power breakdown,$(POWER_LOGS)/power_breakdown_bad.log,\
 	  $(POWER_TABLE) --tile-report $(POWER_BAD_DIR)/report.json --out $(POWER_BAD_DIR)/power_tables.rst,\
 	  sign-off reports 5.577 mW)
+
+# Threshold recovery's slew guard
+# A short recovery on the tile's routed database (6_2_detail_route.odb and
+# its SPEF) runs the guard with the top's slew setting. The guard must pass
+# there, and must stop the run with its error when one driver takes its
+# weakest twin after the recovery (tests/cases/vt_weak_driver.tcl).
+VT_GUARD_ROUNDS_PS ?= 400
+VT_GUARD_TIMEOUT ?= 600
+VT_GUARD_LOGS = $(CHECK_DIR)/vt_guard
+vt_guard_run = env VT_GUARD_DB=$(TILE_DIR)/6_2_detail_route.odb VT_GUARD_SPEF=$(TILE_DIR)/6_2_detail_route.spef \
+  VT_GUARD_MARGIN_PS=$(TILE_VT_MARGIN_PS) VT_GUARD_SLEW_PS=$(TOP_VT_RECOVER_SLEW_PS) \
+  VT_RECOVER_ROUNDS_PS="$(VT_GUARD_ROUNDS_PS)" VT_RECOVER_LVT_ROUNDS_PS= VT_GUARD_PLANT=$(1) \
+  timeout $(VT_GUARD_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(OWN_THREADS) flow/checks/vt_guard.tcl \
+  > $(VT_GUARD_LOGS)/$(2).log 2>&1
+
+.PHONY: check-vt-guard
+
+check-vt-guard: $(TILE_DIR)/6_2_detail_route.spef
+	@mkdir -p $(VT_GUARD_LOGS)
+	@status=0; $(call vt_guard_run,,normal) || status=$$?; \
+	grep -E '^vt (recover|guard):' $(VT_GUARD_LOGS)/normal.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^vt guard: PASS' $(VT_GUARD_LOGS)/normal.log; then \
+	  tail -5 $(VT_GUARD_LOGS)/normal.log; \
+	  echo "FAIL: the slew guard stopped with code $$status on the tile as it is, see $(VT_GUARD_LOGS)/normal.log"; exit 1; \
+	fi
+	@status=0; $(call vt_guard_run,tests/cases/vt_weak_driver.tcl,planted) || status=$$?; \
+	grep -E '^vt guard:|^Error' $(VT_GUARD_LOGS)/planted.log || true; \
+	if [ $$status -eq 0 ]; then \
+	  echo "FAIL: the slew guard passed a driver swapped to its weakest twin, see $(VT_GUARD_LOGS)/planted.log"; exit 1; \
+	fi; \
+	if ! grep -q '^vt guard: planted ' $(VT_GUARD_LOGS)/planted.log \
+	    || ! grep -qE '^Error: .*vt recover: [0-9]+ more pins over their slew limit$$' $(VT_GUARD_LOGS)/planted.log; then \
+	  tail -5 $(VT_GUARD_LOGS)/planted.log; \
+	  echo "FAIL: the planted run stopped with code $$status, but not by the slew guard on the planted swap"; exit 1; \
+	fi; \
+	echo "vt guard: fails on the planted swap, as it must"

@@ -31,6 +31,30 @@ proc vt_instance_slack {inst} {
   return $worst
 }
 
+# Worst slack in ps, by path search
+# OpenSTA's worst-slack and TNS calls take the slack stored on the
+# endpoints' paths. After the swaps some endpoints hold a required time of
+# 0 until a full required-time update, so they read minus the arrival
+# (tile-7 after the first round: -728.9 ps at a register whose path reports
+# +261.0 ps). A path search times each endpoint's check afresh.
+proc vt_worst_slack {{delay max}} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Slew guard
+# The count runs the delay calculation first and reads every pin's slew, so
+# unlike the worst-slack call it follows the swaps.
+proc vt_slew_guard {before} {
+  set after [sta::max_slew_violation_count]
+  if {$after > $before} {
+    error "vt recover: [expr {$after - $before}] more pins over their slew limit"
+  }
+}
+
 proc vt_output_slew {inst} {
   set worst 0
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -100,12 +124,12 @@ foreach {vt_from vt_to vt_rounds} $vt_phases {
       if {!$back} break
     }
     incr phase_swapped [dict size $round]
-    puts "vt recover: round to $vt_to above [format %.0f $floor] ps kept [dict size $round] swaps, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    puts "vt recover: round to $vt_to above [format %.0f $floor] ps kept [dict size $round] swaps, worst setup [format %.1f [vt_worst_slack]] ps"
   }
   puts "vt recover: $phase_swapped cells to $vt_to"
   incr vt_swapped $phase_swapped
 }
 puts "vt recover: $vt_swapped cells swapped, $vt_reverted put back"
-if {[info exists vt_slew_limit] && [sta::max_slew_violation_count] > $vt_slew_before} {
-  error "vt recover: [expr {[sta::max_slew_violation_count] - $vt_slew_before}] more pins over their slew limit"
+if {[info exists vt_slew_limit]} {
+  vt_slew_guard $vt_slew_before
 }

@@ -36,12 +36,21 @@ read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 write_endpoint_slack $report_dir/6_4_endpoints_routed.txt
 
+# Worst slack at one corner in ps, by path search
+# OpenSTA's worst-slack call reads slack stored on the endpoints, which can
+# be stale after replace_cell (flow/common/vt_recover.tcl).
+proc worst_slack {check corner} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 proc post_eco_slack {label {setup 1}} {
-  set hold [format "hold %.1f ps at SS and %.1f ps at FF" \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
+  set hold [format "hold %.1f ps at SS and %.1f ps at FF" [worst_slack min SS] [worst_slack min FF]]
   if {$setup} {
-    set hold [format "setup %.1f ps at SS, %s" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] $hold]
+    set hold [format "setup %.1f ps at SS, %s" [worst_slack max SS] $hold]
   }
   puts "hold eco: $label, $hold"
 }
@@ -155,10 +164,6 @@ post_eco_slack "after threshold recovery"
 # path below the strip taps take their slower twin, nearest the register
 # first. A swap stays only if the worst hold at FF rises, the worst setup at
 # SS keeps its target and the worst hold at SS its margin.
-proc worst_slack {check corner} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]]
-}
-
 proc launch_clock_cells {clock_pin} {
   global block
   set cells {}
