@@ -1,5 +1,6 @@
 # cesme_stc clock trim and timing repair on the extracted parasitics of the
-# routed top, and a second detailed route
+# routed top, with the clock edits routed and extracted before hold repair,
+# and a second detailed route
 source flow/common/corners.tcl
 read_liberty -corner SS $::env(TILE_LIB_SS)
 read_liberty -corner FF $::env(TILE_LIB_FF)
@@ -121,16 +122,22 @@ foreach position $columns_in_order cell $path {
 }
 set columns [dict keys $column_tiles]
 puts [format "eco: column buffers %s, expected neighbour gap %.1f ps" [join [lmap cell $path { regsub {_ASAP7.*} $cell {} }] " "] $gap]
-clock_update
-set times {}
-dict for {column tiles} $column_tiles {
-  foreach {k pin} $tiles {
-    foreach corner {SS FF} {
-      dict set times $k $corner [clock_arrival $pin $corner]
+
+# Largest difference between image neighbours' clock pins now
+proc tile_pin_gap {} {
+  global column_tiles
+  clock_update
+  set times {}
+  dict for {column tiles} $column_tiles {
+    foreach {k pin} $tiles {
+      foreach corner {SS FF} {
+        dict set times $k $corner [clock_arrival $pin $corner]
+      }
     }
   }
+  return [neighbour_gap $times]
 }
-puts [format "eco: largest clock pin difference between image neighbours %.1f ps" [neighbour_gap $times]]
+puts [format "eco: largest clock pin difference between image neighbours %.1f ps" [tile_pin_gap]]
 
 # Electrical and hold repair
 # Setup has margin on the routed wires, so only slew and hold are repaired.
@@ -220,6 +227,126 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $long_wires long wire drivers made stronger"
 
+# Legalization of the new and resized cells
+# Every other cell stays where it was routed. A cell that an earlier round
+# has legalized with its present master stays too.
+set legalized {}
+proc eco_legalize {} {
+  global block before legalized
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne "PLACED"} continue
+    if {(![dict exists $before $name] || [lindex [dict get $before $name] 1] ne $master) &&
+        ![dict exists $legalized $name $master]} {
+      $inst setPlacementStatus PLACED
+      dict set legalized $name $master 1
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {100 60}
+}
+
+# Routing of the changed nets
+# Global route of every net changed since the last one, with no overflow
+proc eco_global_route {congestion_report} {
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $congestion_report -verbose
+  set route_log [utl::teeStringEnd]
+  set overflow 0
+  foreach {line value} [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $route_log] {
+    set overflow [expr {max($overflow, $value)}]
+  }
+  if {$overflow} {
+    error "eco: $overflow overflowing edges, see $congestion_report"
+  }
+}
+
+# The router can stop on a pin of a net whose wires it kept, for want of an
+# access point there (DRT-1231). That net then loses its wires too and the
+# route runs again.
+proc eco_detailed_route {drc_report} {
+  global block out_dir
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set drc_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} "$drc_log\n$message" -> pin]} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error $message
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: no access point at $pin, net [$net getName] routed again"
+  }
+  set violations -1
+  foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} $drc_log] {
+    set violations $count
+  }
+  if {$violations != 0} {
+    write_db $out_dir/6_3_eco_faults.odb
+    error "eco: $violations routing violations left, see $drc_report"
+  }
+  return $violations
+}
+
+# Route of the clock edits
+# The trimmed column buffers' nets and the nets that the strip delay buffers
+# split keep the extraction from before the edits, the delay buffers' own
+# nets have only an estimate, and the final route took every clock net
+# again: in run top-13 hold moved by -26 to +11 ps from the repairs below
+# to the final wires, mostly in the clocks of the strip groups that took
+# delay buffers. The changed cells are therefore legalized and the top
+# routed and extracted before hold repair, and the clock nets keep these
+# wires through the final route. Every net is routed again here, as in the
+# final route. Routing the changed nets alone among the old wires brought
+# some tile clock pins 16 ps earlier and put image neighbours 19.7 ps
+# apart, against 6.8 ps with every net routed again.
+eco_legalize
+set mid_touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr mid_touched
+  }
+}
+eco_global_route $report_dir/6_3_eco_clock_congestion.rpt
+eco_detailed_route $report_dir/6_3_eco_clock_drc.rpt
+puts "eco: $mid_touched nets routed for the clock edits"
+
+# Extraction in a session of its own, since extraction drops the router's
+# patches from the database that it reads
+write_db $out_dir/6_3_eco_clock.odb
+set routed_spef $out_dir/6_3_eco_clock.spef
+set ::env(EXTRACT_DB) $out_dir/6_3_eco_clock.odb
+set ::env(EXTRACT_SPEF) $routed_spef
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) flow/common/extract.tcl \
+  >& $out_dir/logs/6_3_eco_clock_extract.log
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $routed_spef
+}
+set values [concat {*}[lmap {tap heads} [clock_deficits SS $target] { dict values $heads }]]
+puts [format "eco: on the routed clock, neighbour gap %.1f ps, groups from %.1f to %.1f ps short of %.1f ps at SS" \
+  [tile_pin_gap] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+
+# Cells as routed, so that the final route keeps the clock nets whose cells
+# stay as they are
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
 # Port reference after the strip match
 # The port budgets count from the register whose clock arrival lay nearest
 # the mean when the constraints were read, before the strip delay buffers
@@ -244,27 +371,6 @@ proc eco_repair {} {
   }
 }
 
-# Legalization of the new and resized cells
-# Every other cell stays where it was routed. A cell that an earlier round
-# has legalized with its present master stays too.
-set legalized {}
-proc eco_legalize {} {
-  global block before legalized
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne "PLACED"} continue
-    if {(![dict exists $before $name] || [lindex [dict get $before $name] 1] ne $master) &&
-        ![dict exists $legalized $name $master]} {
-      $inst setPlacementStatus PLACED
-      dict set legalized $name $master 1
-    } else {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement -max_displacement {100 60}
-}
-
 eco_repair
 write_endpoint_slack $report_dir/6_3_endpoints_repair.txt
 
@@ -276,7 +382,7 @@ write_endpoint_slack $report_dir/6_3_endpoints_repair.txt
 eco_legalize
 estimate_parasitics -placement
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/6_2_detail_route.spef
+  read_spef -corner $corner $routed_spef
 }
 eco_repair
 write_endpoint_slack $report_dir/6_3_endpoints_legal.txt
@@ -305,38 +411,40 @@ check_placement -verbose
 
 # Every signal net loses its wires and the router takes them all again
 # along the updated global route. Routing only the changed nets stopped on
-# pins of untouched nets without access points (DRT-1231).
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+# pins of untouched nets without access points (DRT-1231). Clock nets keep
+# the wires that hold repair was timed on, unless one of their cells has
+# changed since.
+proc clock_net_kept {net} {
+  global routed_cells
+  if {[$net getSigType] ne "CLOCK"} {
+    return 0
   }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name] ||
+        [dict get $routed_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      return 0
+    }
+  }
+  return 1
 }
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt -verbose
-set route_log [utl::teeStringEnd]
-set overflow 0
-foreach {line value} [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $route_log] {
-  set overflow [expr {max($overflow, $value)}]
+set touched 0
+set clock_kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[clock_net_kept $net]} {
+    incr clock_kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr touched
 }
-if {$overflow} {
-  error "eco: $overflow overflowing edges, see $report_dir/6_3_eco_congestion.rpt"
-}
-puts "eco: [llength $new_cells] new or resized cells, $touched nets rerouted"
+eco_global_route $report_dir/6_3_eco_congestion.rpt
+puts "eco: [llength $new_cells] new or resized cells, $touched nets rerouted, $clock_kept clock nets kept"
 
 # Detailed route of the changed nets
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
-set drc_log [utl::teeStringEnd]
-set violations -1
-foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} $drc_log] {
-  set violations $count
-}
-if {$violations != 0} {
-  write_db $out_dir/6_3_eco_faults.odb
-  error "eco: $violations routing violations left, see $report_dir/6_3_eco_drc.rpt"
-}
+set violations [eco_detailed_route $report_dir/6_3_eco_drc.rpt]
 
 # Fill
 filler_placement $::env(TOP_FILL_CELLS)
