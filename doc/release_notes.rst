@@ -1,6 +1,57 @@
 Cesme-STC release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a later functional
+change can be made in the metal layers alone, and closes two flow items
+that release 1.1 left open. The RTL, the outline, the tile grid, the pins
+and the targets are those of release 1.1. RELEASE_BUILD_TEXT
+
+Sign-off
+~~~~~~~~
+
+RELEASE_SIGNOFF_TEXT
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- Spare cell sets in both levels (specification, Floorplan, Spare cells):
+  a scan flop, NAND2, NOR2, NAND3, AOI22, two inverters and a buffer, all
+  RVT, with a tie-low cell on every input and a tie-high cell kept for a
+  change. They go in after global placement, one set to each bin of
+  registers, and are fixed and dont_touch once legal. The tile holds 24 sets
+  (192 spares) and the top 28 (224 spares), and every register lies within
+  SPARE_FINAL_TEXT of a spare of every type (at most 25 um). The spare
+  flops' clock pins are tied low, so they draw no clock power and are no
+  sinks of the tree, and they stay off the scan chains
+  (``runs/spares.rst``).
+- The floorplan check holds both levels to the spare plan, and fails on a
+  floating spare input, on moved sets and on a spare flop in a chain. The
+  scan shift check lists the spare flops off the chains and fails on one
+  spliced into a chain.
+- Threshold recovery reads its worst slack by path search. OpenSTA's
+  worst-slack call read slack stored on endpoints whose required time stays
+  0 after a cell swap (the -728.9 ps of release 1.1's log), and the top's
+  hold ECO stage now takes its slack figures and clock-swap decisions the
+  same way. The slew guard's count was found to follow the swaps, and
+  ``make check-vt-guard`` shows it stopping a recovery in which one driver
+  takes its weakest twin. Both stages gave byte-identical databases to
+  release 1.1 on its layouts.
+- The top's repair stage routes and extracts its clock edits (column buffer
+  trims, strip delay buffers) before its hold repair, and the final route
+  keeps those clock wires. On top-14's databases the hold endpoints at FF
+  that moved by more than 5 ps from the stage's last timing to the final
+  wires fell from 332 to 6 of the nearest 3,000 (``runs/top_repair.rst``).
+  The stage takes about 25 minutes instead of 10. The hold ECO stage's
+  launch clock swaps are kept in the flow but were not used.
+
+Left open in 1.2
+~~~~~~~~~~~~~~~~
+
+RELEASE_OPEN_TEXT
+
 Release 1.1
 -----------
 

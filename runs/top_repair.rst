@@ -268,3 +268,68 @@ top-6::
 
 The picture of the routed top (``runs/cesme_stc_route.png``) is renewed
 with each run of record, and now shows run top-11 (:doc:`top_closure`).
+
+Clock edits routed before hold repair (run top-14r)
+---------------------------------------------------
+
+In top-13 hold moved by -26 to +11 ps from the repair stage's last timing to
+the final wires, mostly through the clocks of the strip groups whose delay
+buffers the stage changes. The stage timed its hold repair on the
+extraction from before its clock edits: the trimmed column buffers' nets
+and the nets that the strip delay buffers split kept their old parasitics,
+the delay buffers' own nets had only an estimate, and the stage's final
+route then took every clock net again.
+
+The stage now legalizes the changed cells after the clock edits, routes
+every net again, and extracts the top in an OpenROAD session of its own
+(extraction drops the router's patches from the database it reads). Both
+repair rounds time on that extraction, and the final route keeps each clock
+net whose cells did not change since (495 kept). Run top-14r is this stage
+and the stages after it on top-14's routed database. Routing only the
+changed nets among the old wires was tried first and left out: it brought
+some tile clock pins up to 16 ps earlier and put image neighbours 19.8 ps
+apart at SS, over the 15 ps limit.
+
+The measure is ``flow/top/endpoint_compare.py`` on the stage's last timing
+(``6_3_endpoints_legal.txt``) and the final wires before any swap
+(``6_4_endpoints_routed.txt``, written by the hold ECO stage on
+``6_3_eco.spef``), both from ``write_endpoint_slack``: the 3,000 hold
+endpoints at FF below 40 ps.
+
+========  =========  ================  ================  ==================
+run       endpoints  hold change (ps)  moved over 5 ps   setup, moved over 5 ps
+========  =========  ================  ================  ==================
+top-14    2,945      -6.6 to +13.8     332               31 of 34
+top-14r   2,989      -7.4 to +11.3     6                 7 of 34
+========  =========  ================  ================  ==================
+
+In top-14, 297 of the 332 were port paths whose launch moved by 5.9 ps from
+the port reference, and 25 moved with their capture clock, mostly in the
+output stage's skew groups. In top-14r the largest changes are data paths
+on rerouted nets from ``scan_in[30]`` and ``scan_in[27]`` into tiles 15 and
+13, and four endpoints move with the ``gen_skew[1]`` launch clock (-4.2 ps).
+
+=============================  ========  ========
+figure                         top-14    top-14r
+=============================  ========  ========
+setup, sign-off func SS        +21.5 ps  +23.8 ps
+hold, sign-off FF              +10.3 ps  +15.6 ps
+hold cells of the stage        416       350
+HB4xp67 in the final netlist   2,861     2,796
+power, sign-off                83.106    83.088 mW
+clock insertion SS / FF, flat  465.8 / 301.8  465.8 / 301.8 ps
+skew SS / FF, flat             54.0 / 45.5    54.1 / 45.8 ps
+adjacent tiles SS / FF         5.7 / 6.8      5.7 / 6.8 ps
+flat hold func SS / FF         +12.4 / +4.4   +18.3 / +4.4 ps
+=============================  ========  ========
+
+The hold ECO stage kept no launch clock swap in either run, since hold at
+FF never fell below its 5 ps margin; the swaps stay in the stage for a
+layout that needs them. On the routed clock the strip groups read -15.0 to
++25.6 ps short of their target, where the estimate had -19.5 to +4.5 ps;
+the strip match still runs on the estimate and was not redone, and the
+flat skew and the tile pins are those of top-14. The stage takes about
+25 minutes instead of 10 (two full detailed routes of about 10 minutes
+each). The router's DRT-1231 retry in the stage did not run. Top-14r's
+sign-off ran only the timing, routing, placement and power groups, and
+its GDS was not written; the release build carries the change (run top-15).

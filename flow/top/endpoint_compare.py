@@ -77,6 +77,7 @@ def main():
                         help="the flat cluster's endpoint slack at SS and at FF (make flat-endpoints), as a last column")
     parser.add_argument("--by", help="stage whose worst endpoints are listed (default: the last of the stages)")
     parser.add_argument("--worst", type=int, default=10, help="endpoints a class and check")
+    parser.add_argument("--moved", type=float, default=5.0, help="change counted as a move between stages (ps)")
     args = parser.parse_args()
     stages = []
     for item in args.stages:
@@ -135,8 +136,10 @@ def main():
                 print(f"{label_a} to {label_b}, {check}: no endpoint in both")
                 continue
             changes = sorted(rows_b[key]["slack"] - rows_a[key]["slack"] for key in common)
+            moved = sum(1 for change in changes if abs(change) > args.moved)
             print(f"{label_a} to {label_b}, {check}: {len(common)} endpoints, change from {changes[0]:+.1f} "
-                  f"to {changes[-1]:+.1f} ps, median {changes[len(changes) // 2]:+.1f} ps")
+                  f"to {changes[-1]:+.1f} ps, median {changes[len(changes) // 2]:+.1f} ps, "
+                  f"{moved} moved by more than {args.moved:g} ps")
     if missing:
         print(f"{missing} listed endpoints are not in the first stage's file")
 
