@@ -436,13 +436,12 @@ in four bands of six across the core. The top has 18 sets along the north
 strip and 8 in the south strip, where its registers lie, and one in each
 side margin beside the reset registers there.
 
-=====  ===========================================  =================================
-level  instances                                    nets
-=====  ===========================================  =================================
-tile   ``spare_NNN_<cell>_K``, ``spare_NNN_tie_lo``  ``spare_NNN_low`` (all inputs of
-       and ``spare_NNN_tie_hi`` in ``stc_tile``     the set)
-top    the same names in ``cesme_stc``              the same
-=====  ===========================================  =================================
+=====  ==================================================================  ======================
+level  instances                                                           tie net of a set
+=====  ==================================================================  ======================
+tile   ``spare_NNN_<cell>_K``, ``spare_NNN_tie_lo``, ``spare_NNN_tie_hi``  ``spare_NNN_low``
+top    the same names                                                      the same
+=====  ==================================================================  ======================
 
 A query for ``spare_*`` finds every spare, its tie cells and its tie net.
 All spares are fixed and marked dont_touch, their outputs are open, and

@@ -309,19 +309,21 @@ output stage's skew groups. In top-14r the largest changes are data paths
 on rerouted nets from ``scan_in[30]`` and ``scan_in[27]`` into tiles 15 and
 13, and four endpoints move with the ``gen_skew[1]`` launch clock (-4.2 ps).
 
-=============================  ========  ========
-figure                         top-14    top-14r
-=============================  ========  ========
-setup, sign-off func SS        +21.5 ps  +23.8 ps
-hold, sign-off FF              +10.3 ps  +15.6 ps
-hold cells of the stage        416       350
-HB4xp67 in the final netlist   2,861     2,796
-power, sign-off                83.106    83.088 mW
-clock insertion SS / FF, flat  465.8 / 301.8  465.8 / 301.8 ps
-skew SS / FF, flat             54.0 / 45.5    54.1 / 45.8 ps
-adjacent tiles SS / FF         5.7 / 6.8      5.7 / 6.8 ps
-flat hold func SS / FF         +12.4 / +4.4   +18.3 / +4.4 ps
-=============================  ========  ========
+=============================  ===============  ===============
+figure                         top-14           top-14r
+=============================  ===============  ===============
+setup, sign-off func SS        +21.5 ps         +23.8 ps
+hold, sign-off FF              +10.3 ps         +15.6 ps
+hold cells of the stage        416              350
+HB4xp67 in the final netlist   2,861            2,796
+power, sign-off                83.106 mW        83.088 mW
+clock insertion SS / FF, flat  465.8 / 301.8    465.8 / 301.8
+skew SS / FF, flat             54.0 / 45.5      54.1 / 45.8
+adjacent tiles SS / FF         5.7 / 6.8        5.7 / 6.8
+flat hold func SS / FF         +12.4 / +4.4     +18.3 / +4.4
+=============================  ===============  ===============
+
+Clock figures are in ps.
 
 The hold ECO stage kept no launch clock swap in either run, since hold at
 FF never fell below its 5 ps margin; the swaps stay in the stage for a
