@@ -211,17 +211,25 @@ puts [format "eco: %d strip delay buffers, groups from %.1f to %.1f ps short of 
 
 # A net that crosses a tile can't take a buffer in its middle, where no row
 # is, and the estimate before routing underrates its far end's edge, so
-# every buffer that drives a wire longer than TOP_LONG_WIRE_UM becomes the
-# strongest buffer.
+# every buffer or inverter that drives a wire longer than TOP_LONG_WIRE_UM
+# becomes the strongest of its kind. In the first build with spare cells the
+# internal reset's inverter (INVx6) sat in the south strip and drove the
+# north strip's reset buffers, 101 um away, with 325 ps at their inputs.
 set long_wires 0
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    set strongest $::env(TOP_LONG_WIRE_BUFFER)
+  } elseif {[string match INV* $master]} {
+    set strongest $::env(TOP_LONG_WIRE_INVERTER)
+  } else {
+    continue
+  }
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
   set box [$output getTermBBox]
-  if {max([$box dx], [$box dy]) > $::env(TOP_LONG_WIRE_UM) * [$block getDbUnitsPerMicron] &&
-      [[$inst getMaster] getName] ne $::env(TOP_LONG_WIRE_BUFFER)} {
-    replace_cell [get_cells [$inst getName]] $::env(TOP_LONG_WIRE_BUFFER)
+  if {max([$box dx], [$box dy]) > $::env(TOP_LONG_WIRE_UM) * [$block getDbUnitsPerMicron] && $master ne $strongest} {
+    replace_cell [get_cells [$inst getName]] $strongest
     incr long_wires
   }
 }
