@@ -85,6 +85,16 @@ The scan shift check lists the spare flops off the chains and fails on a
 tile netlist with a spare flop spliced into a chain (``spare flop
 spare_000_sdfhx1_0 is on a chain``).
 
+.. figure:: stc_tile_spares.png
+
+   The routed tile of run tile-8 with a magenta marker of 2 um on each
+   spare set (``make tile-image``): flops in red, other cells in orange.
+
+.. figure:: cesme_stc_spares.png
+
+   The routed top of run top-15 with a marker of 6 um on each spare set
+   (``make top-image``): tiles in blue, the strips' cells in orange and red.
+
 Not checked
 -----------
 

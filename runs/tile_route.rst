@@ -51,8 +51,8 @@ for flat timing, which reads hold inside a block 4 to 6 ps worse.
 
 .. figure:: stc_tile_route.png
 
-   The routed tile of the run of record, tile-7 since release 1.1, whose
-   layout is tile-6's (``make tile-image``; earlier records showed tile-4
-   here): flops in red, other
+   The routed tile of the run of record, tile-8 since release 1.2, which
+   holds the spare cells (``make tile-image``; earlier records showed tile-4
+   and tile-7 here): flops in red, other
    cells in orange, signal and clock wires from M2 (grey) to M6 (red). The
    supply wires are left out.

@@ -319,7 +319,7 @@ outside the 18 rules that stock blocks break too. The other windows, about
 
 .. figure:: cesme_stc_route.png
 
-   The routed top of the run of record, top-14 since release 1.1 (``make
-   top-image``; earlier records showed top-11 here): tiles in blue, the
+   The routed top of the run of record, top-15 since release 1.2 (``make
+   top-image``; earlier records showed top-11 and top-14 here): tiles in blue, the
    strips' cells in orange and red, signal and clock wires from M2 to M7.
    The supply wires are left out.

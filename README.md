@@ -104,10 +104,13 @@ with pytest, and the ASAP7 platform under `$FLOW_HOME`.
   windows together cover the top's die, and `make drc-windows
   DRC_SEEDS="..."` runs sign-off's DRC with each and tables the windows that
   the runs checked (`runs/drc_windows.txt`).
-- `make check-floorplan` holds both placed levels to the floorplan and scan
-  targets.
+- `make check-floorplan` holds both placed levels to the floorplan, scan and
+  spare cell targets, and fails on each of its bad inputs.
+- `make check-vt-guard` runs threshold recovery's slew guard on the routed
+  tile, and again with one driver swapped to its weakest twin, where it must
+  stop the recovery.
 - `make tile-image top-image` draws the routed tile and the placed and
-  routed top, as in `runs/`.
+  routed top, and each level with its spare sets marked, as in `runs/`.
 
 `build/` is where every stage writes. It is not part of the repository.
 
@@ -150,24 +153,11 @@ For the first three, the only trace is in `m_axis_tdata` while
 
 ## Open items
 
-- The repair stage routes every signal net again, and its last timing does
-  not hold on the final wires: in top-13 hold moved by -26 to +11 ps from
-  that timing to the final wires, mostly through the clocks of the strip
-  groups whose delay buffers the stage changes, and the last stage swapped
-  launch clock buffers to their slower twin to close two scan links. Top-14
-  ended at +10.3 ps at FF without such swaps. Routing and extracting the
-  changed clock nets before the stage's hold repair would remove the cause;
-  it was not done.
-- Threshold recovery prints, after some rounds, a worst setup slack that is
-  wrong: -728.9 ps after the first round on tile-7, where a path report in
-  the same session reads +13.1 ps (tile-7's recovery rerun in a session of
-  its own with a path report after that round), and the final stage's
-  fresh timing after all rounds reads +10.1 ps. The figure comes from OpenSTA's worst-slack call,
-  which does not follow the cell swaps, while the put-back of swaps on
-  paths under the margin searches paths and reads the right slack. The
-  log line still prints the wrong figure, and the slew guard at the top
-  counts slew violations through a call of the same kind, which was not
-  checked; sign-off's electrical check passes on top-14.
+- No functional change has been made with the spare cells, so no
+  metal-only ECO has been routed or signed off with them.
+- The top's strip match still runs on the global route's estimate. On the
+  repair stage's routed clock the strip groups read OPEN_STRIP_TEXT short of
+  their target, which the flat skew (OPEN_SKEW_TEXT) holds within its limit.
 - Sign-off on paths that start at a tile output (links, row feedthroughs,
   results) reads better than flat timing, since a Liberty view of a block
   holds a lumped-load arc where the tile's port buffer drives a long strip
