@@ -61,11 +61,11 @@ set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set arrival [late $pin]
-  set latency [middle $pin]
   if {$arrival eq "" || abs($arrival) > 1e20} {
     incr [expr {[regexp {(^|/)spare_[0-9]+_} $name] ? "spare_flops" : "unclocked"}]
     continue
   }
+  set latency [middle $pin]
   if {$arrival > $insertion} {
     set insertion $arrival
     set insertion_pin $name

@@ -38,6 +38,9 @@ foreach line $annotation {
   if {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
     set pin [get_pins -quiet $name]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net eq "NULL"} {
+      set net ""
+    }
     if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
       incr unannotated
     }
