@@ -129,6 +129,17 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,855.4
      - 13,266 and 13,478 fill
      - :doc:`power`
+   * - tile-8
+     - stc_tile
+     - release build with 24 spare sets (192 spares), SIGNOFF PASS under the release bars, 4.624 mW
+     - +8.8
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,881.5
+     - 13,511 and 13,387 fill
+     - :doc:`spares`
    * - top-2
      - cesme_stc
      - routed, extracted, GDS
@@ -294,3 +305,36 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,676.4
      - 11,188 and 46,756 fill
      - :doc:`power`
+   * - top-14r
+     - cesme_stc
+     - top-14's routed database, repair stage with its clock edits routed and extracted before hold repair; hold endpoints that moved over 5 ps to the final wires 332 to 6; sign-off timing, routing and power groups only
+     - +23.8
+     - 0
+     - +15.6 at FF
+     - 0
+     - 0 (router)
+     - 1,669.7
+     - 11,122
+     - :doc:`top_repair`
+   * - top-15a
+     - cesme_stc
+     - first build with 28 spare sets on tile-8's views, to GDS; two reset buffer inputs at 324.7 and 323.5 ps against the 320 ps slew limit, left out
+     - +22.3 (final stage)
+     - 0
+     - +12.2 at FF (final stage)
+     - 0
+     - 0 (router)
+     - not kept
+     - 11,402
+     - :doc:`spares`
+   * - top-15
+     - cesme_stc
+     - release build of 1.2 with 28 spare sets (224 spares) and inverters on long wires made strongest; SIGNOFF PASS under the release bars, 83.054 mW
+     - +22.5
+     - 0
+     - +12.1 at FF (scan link between ``gen_slice[6]`` and ``gen_slice[1]``)
+     - 0
+     - 0 (router); stock DRC classes only
+     - 1,701.2
+     - 11,389 and 46,707 fill
+     - :doc:`spares`

@@ -17,19 +17,27 @@ or 30 um (top) in x, and each bin takes one set at the middle of its
 registers. The figures are those of ``make check-floorplan`` and of
 ``make own-floorplan`` on the final databases.
 
-=====  ====  ======  =====================  ===========================  ========================
-level  sets  spares  share of cells          farthest register, placed    farthest register, final
-=====  ====  ======  =====================  ===========================  ========================
-tile   24    192     1.53% placed, 1.42%     13.2 um                      13.2 um
-top    28    224     2.78% placed            20.2 um                      TOP_FINAL_DISTANCE
-=====  ====  ======  =====================  ===========================  ========================
+=====  ====  ======  =================  ==================  =================
+level  sets  spares  share of cells      farthest register   farthest register
+                     placed / final      placed              final
+=====  ====  ======  =================  ==================  =================
+tile   24    192     1.53% / 1.42%      13.2 um             13.2 um
+top    28    224     2.78% / 1.97%      20.2 um             20.2 um
+=====  ====  ======  =================  ==================  =================
 
 The top's 28 sets are 18 along the north strip, 8 in the south strip and
 one in each side margin, beside the tile reset registers there. Its share
-is above the planned 1.5%, since the rule of 25 um sets the count along
+of the final cells, 2.0%, is above the planned 1.5%, since the rule of 25 um sets the count along
 strips of about 570 um. With bins of 30 um the farthest register at
 placement is 20.2 um from a spare, so legalization and the later stages
 have 4.8 um before the rule breaks.
+
+The first top with spares (run top-15a) ended with two slew misses on the
+final wires: the internal reset's inverter (INVx6) had moved to the south
+strip and drove the north strip's reset buffers 101 um away, with 324.7 and
+323.5 ps at their inputs against the 320 ps limit at SS. The repair stage
+gives every buffer on a wire longer than 60 um the strongest buffer, and
+now does the same for inverters (INVx11). Top-15 has no slew miss.
 
 What sign-off says of the spares
 --------------------------------
