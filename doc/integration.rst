@@ -8,17 +8,20 @@ of results a cycle. This document gives what the engineer who places the
 macro between them needs: pins, supplies, clock, port budgets, reset, scan and
 configuration, and the figures measured on the layout.
 
-Every figure below is from the final databases of release 1.1, run top-14
-(top level) and run tile-7 (tile), unless it names another run. Both come
+Every figure below is from the final databases of release 1.2, run top-15
+(top level) and run tile-8 (tile), unless it names another run. Both come
 from the release build, judged by ``make signoff`` with the release bars.
-Tile-7 keeps the placement and routes of tile-6, whose hold repair takes the
-kit's RVT hold cell HB1xp67. Tile-7's threshold recovery moves cells with
-setup slack to spare from LVT and SLVT to RVT, and 79 SLVT cells that cannot
-go to RVT to LVT. Top-14 was placed and routed anew on tile-7's views, with RVT
-clock buffers in the strips and a recovery to RVT of its own. Its hold
-repair may take HB1xp67 to HB4xp67, and it placed 2,861 HB4xp67. A few
-figures come from commands that were not run on top-14. They are marked as
-figures of run top-12 (release 1.0.1) and were not renewed.
+Tile-8 was placed and routed anew with its spare cells (`Spare cells`_), and
+its hold repair takes the kit's RVT hold cell HB1xp67. Tile-8's threshold
+recovery moves cells with setup slack to spare from LVT and SLVT to RVT, and
+98 SLVT cells that cannot go to RVT to LVT. Top-15 was placed and routed anew
+on tile-8's views, with its spare cells, RVT clock buffers in the strips and a
+recovery to RVT of its own. Its hold repair may take HB1xp67 to HB4xp67, and
+it placed 2,802 HB4xp67. Its repair stage now routes and extracts its clock
+edits first, so that it times its hold repair on its routed clock edits. A
+few figures come from commands that were not run on top-15. They are marked
+as figures of the run that they were measured on, run top-14 (release 1.1)
+or run top-12 (release 1.0.1), and were not renewed.
 `Renewing the figures`_ gives the make target for each.
 
 Outline and pins
@@ -31,8 +34,8 @@ macro, and M8 and M9 carry only supply.
 
 Positions are pin centres along the edge (x, in um) as printed by
 ``make handoff-pin-table`` from the routed top of run top-12. The pins did
-not move in release 1.1, and the hand-off LEF of run top-14 holds the same
-positions.
+not move in releases 1.1 and 1.2, and the hand-off LEF of run top-15 holds the
+same positions.
 
 =================  =========  ====  =====  =====  ==================
 pins               direction  bits  edge   layer  position (um)
@@ -94,7 +97,7 @@ VDD and VSS each have 14 vertical M9 straps, 1.6 um wide, at a pitch of
 43.2 um, from y = 1.071 um to 117.480 um (VDD) and 117.459 um (VSS). Their
 centres are at x = 13.328 + 43.2n um for VDD and
 x = 9.728 + 43.2n um for VSS, n = 0 to 13 (``make handoff-pin-table`` on
-run top-12, and the same in the hand-off LEF of run top-14).
+run top-12, and the same in the hand-off LEF of run top-15).
 
 The chip feeds each strap from its supply bumps. The static drop of the
 top level was measured with one feed point on every strap at two heights,
@@ -120,14 +123,14 @@ The 3% limit on static drop per rail is shared out as 1% inside the tile and
 corner with the activity of the testbench's workload run.
 
 =====  ================  =================  ==========================
-rail   tile (tile-7)     top (top-14)       sum of the two
+rail   tile (tile-8)     top (top-15)       sum of the two
 =====  ================  =================  ==========================
-VDD    0.36% (2.54 mV)   1.01% (7.06 mV)    1.37%
-VSS    0.37% (2.62 mV)   1.05% (7.34 mV)    1.42%
+VDD    0.36% (2.55 mV)   1.01% (7.04 mV)    1.37%
+VSS    0.37% (2.62 mV)   1.05% (7.33 mV)    1.42%
 =====  ================  =================  ==========================
 
-The cluster draws 83.106 mW on that workload at TT, 4.628 mW of it in each
-tile and 9.06 mW in the top's own cells (sign-off of top-14 and tile-7).
+The cluster draws 83.054 mW on that workload at TT, 4.624 mW of it in each
+tile and 9.08 mW in the top's own cells (sign-off of top-15 and tile-8).
 That meets release 1.1's goal of at most 83.2 mW.
 
 Clock
@@ -140,8 +143,9 @@ asynchronous crossing but ``rst_n``.
 
 The insertion delay was measured on the flat cluster, with the tile netlist
 and its extracted parasitics in all 16 tiles, by ``make check-clock-tree-SS``
-and ``make check-clock-tree-FF`` on the databases of runs top-14 and tile-7.
+and ``make check-clock-tree-FF`` on the databases of runs top-15 and tile-8.
 It covers all 29,187 flops (26,704 in the tiles, 2,483 in the top's strips).
+The 412 spare flops, whose clock pins are tied low, are left out.
 "Late" is the arrival with the 5% late derate, as the 595 ps limit is
 checked. "Midway" is halfway between the early and the late arrival, as
 skew and the port budgets are counted.
@@ -149,28 +153,29 @@ skew and the port budgets are counted.
 =================================================  ========  ========
 figure (ps, from the edge at the ``clk`` pin)      SS        FF
 =================================================  ========  ========
-insertion, late: least                             405.8     251.3
-insertion, late: mean                              439.6     278.5
-insertion, late: most (limit 595)                  465.8     301.8
-insertion, midway: least                           377.4     235.5
-insertion, midway: mean                            408.0     259.8
-insertion, midway: most                            431.4     280.9
-skew, midway (limit 100)                           54.0      45.5
-top level's own flops, midway: mean                411.7     253.6
-clock pin to the tile clock pins, most             290.2     196.4
-tile clock pin to the tile's flops, most           177.4     105.7
-adjacent tiles' clock pins apart (limit 15)        5.7       6.8
+insertion, late: least                             416.8     259.6
+insertion, late: mean                              442.2     280.9
+insertion, late: most (limit 595)                  467.3     300.4
+insertion, midway: least                           388.0     241.9
+insertion, midway: mean                            410.5     262.0
+insertion, midway: most                            432.9     279.6
+skew, midway (limit 100)                           44.9      37.7
+top level's own flops, midway: mean                413.1     255.0
+clock pin to the tile clock pins, most             288.5     195.2
+tile clock pin to the tile's flops, most           176.8     105.6
+adjacent tiles' clock pins apart (limit 15)        3.3       4.0
 =================================================  ========  ========
 
-At SS the earliest flop is in tile 6's coefficient bank
-(``gen_tile[6].u_tile/u_coefficient_bank.pass[3].tap_register[1].value[2]_reg``)
-and the latest in tile 2's horizontal filter
+At SS the earliest flop is in tile 11's coefficient bank
+(``gen_tile[11].u_tile/u_coefficient_bank.pass[3].tap_register[1].value[2]_reg``)
+and the latest in the top's output stage
+(``u_output_stage.gen_entry[2].value[119]_reg``). At FF the earliest is in
+the top's ingress (``u_ingress.gen_slice[7].skew_data[37]_reg``) and the
+latest in tile 2's horizontal filter
 (``gen_tile[2].u_tile/u_horizontal_filter.u_dot_product.pair_flags[1]_reg``).
-At FF the earliest is the top's reset register for tile 8
-(``tile_reset[8]_reg``) and the latest is the same flop in tile 2 as at SS.
 
 Inside the tile the clock passes an LVT root buffer, LVT trunk and branch
-buffers and one of 85 SLVT BUFx6f leaves (tile-7). The specification
+buffers and one of 85 SLVT BUFx6f leaves (tile-8). The specification
 budgets 200 ps from the tile's clock pin to its flops.
 
 The top's timing views (``views/cesme_stc_ss.lib`` and ``_ff.lib``) are
@@ -180,26 +185,27 @@ their clock tree path attributes count the tiles' own insertion. They are
 timed without derates, as a view must be, so they lie between the early and
 late figures above. ``make check-handoff-liberty`` measures the same
 attributes on the flat cluster by path reports, and the two agree within
-0.001 ps (top-14).
+0.001 ps (top-14). On top-15 they agree at SS to the 0.00 ps that the check
+prints. The check at FF was not renewed.
 
 ============================================  ====================  ====================
 clock tree path (ps, from the ``clk`` pin)    view, SS              view, FF
 ============================================  ====================  ====================
-least, rising and falling edge                358.7 and 378.2       226.3 and 236.1
-most, rising and falling edge                 433.2 and 449.9       282.5 and 300.2
+least, rising and falling edge                369.3 and 385.5       231.8 and 243.9
+most, rising and falling edge                 434.6 and 448.2       281.2 and 298.8
 ============================================  ====================  ====================
 
-For comparison, the flat cluster with derates reads 377.4 to 431.4 ps midway
-at SS and 235.5 to 280.9 ps at FF, and 465.8 ps and 301.8 ps at the latest.
+For comparison, the flat cluster with derates reads 388.0 to 432.9 ps midway
+at SS and 241.9 to 279.6 ps at FF, and 467.3 ps and 300.4 ps at the latest.
 Views written from the top's own database, as before release 1.0.1, left the
 tiles' insertion out (280.9 ps at most at SS).
 
 The port budgets count from the top level's own mean (see `Port budgets`_),
 so the chip's clock tree should clock the line store's and the next stage's
-registers at this interface 411.7 ps after the edge at the ``clk`` pin at SS
-and 253.6 ps after it at FF. The strips' registers are clocked late enough
+registers at this interface 413.1 ps after the edge at the ``clk`` pin at SS
+and 255.0 ps after it at FF. The strips' registers are clocked late enough
 that this mean and the mean over every flop of the cluster lie close
-together. The latter is 3.7 ps earlier at SS and 6.2 ps later at FF.
+together. The latter is 2.6 ps earlier at SS and 7.0 ps later at FF.
 
 Timing views
 ------------
@@ -225,31 +231,33 @@ A timer that takes a pair of libraries for the late and early analysis takes
 them the same way. With the late view alone, hold on the paths that start at
 the macro's outputs is optimistic by the gap between the two. The table gives
 that gap for every arc that differs, measured on the final databases of runs
-top-14 and tile-7 (``make handoff`` and ``make check-handoff-liberty``).
+top-15 and tile-8 (``make handoff`` and ``make check-handoff-liberty``).
 
 ======  ======  =========================================  ===============
 level   corner  clock to output, earliest before latest    input to output
 ======  ======  =========================================  ===============
-tile    SS      17.1 to 25.6 ps (``fwd_halo_out[13]``)     none
-tile    FF      8.0 to 11.7 ps (``bwd_halo_out[4]``)       none
-macro   SS      22.9 to 100.5 ps (``m_axis_tlast``)        21.5 to 44.2 ps
-macro   FF      10.8 to 42.8 ps (``m_axis_tlast``)         10.7 to 19.6 ps
+tile    SS      17.0 to 25.4 ps (``fwd_halo_out[9]``)      none
+tile    FF      8.0 to 11.5 ps (``bwd_halo_out[4]``)       none
+macro   SS      23.1 to 112.5 ps (``m_axis_tlast``)        25.1 to 82.9 ps
+macro   FF      11.0 to 57.8 ps (``m_axis_tlast``)         11.4 to 36.6 ps
 ======  ======  =========================================  ===============
 
 The pin named is the one with the largest gap. On the tile's halo outputs
 the same register launches both. On tile-5 such a gap came from OpenSTA's
 early analysis, which takes the low end of each pin's capacitance range in
-the cell library, and it was not traced again on tile-7. On the macro's
-``m_axis_tlast`` two registers launch. The port gate that holds the
+the cell library, and it was not traced again on tile-7 or tile-8. On the
+macro's ``m_axis_tlast`` two registers launch. The port gate that holds the
 outputs low until reset ends takes the reset synchronizer's last stage
 ``u_reset_dist.u_reset_sync.sync_q[2]_reg``, and that path is the latest,
 675.6 ps at SS in a flat session on top-14 without derates, while the
 earliest starts at the output register beside the pin. The gate's OA21x2
 drives 15.1 fF at a slew of 126 ps there, after threshold recovery made
-it RVT. The macro's input-to-output arcs are the paths from ``rst_n`` and
-``test_mode`` to ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast``.
+it RVT. These paths were not traced again on top-15, whose largest gap is
+112.5 ps at SS. The macro's input-to-output arcs are the paths from
+``rst_n`` and ``test_mode`` to ``s_axis_tready``, ``m_axis_tvalid`` and
+``m_axis_tlast``.
 The early view's clock tree paths are the late view's least values above
-(358.7 and 378.2 ps at SS, 226.3 and 236.1 ps at FF).
+(369.3 and 385.5 ps at SS, 231.8 and 243.9 ps at FF).
 
 ``write_timing_model`` has no early mode. ``make handoff`` therefore writes
 the late view again in a session of its own for each level and corner,
@@ -259,9 +267,11 @@ view equals the one handed off, so the two always pair. ``make
 check-handoff-liberty`` compares each early view at SS and FF with the
 earliest arrivals of OpenSTA's path reports on the level itself, as it does
 the late view with the latest, within the same tolerances of 2.5 ps (tile)
-and 5 ps (macro). On top-14 and tile-7 all 1,058 arcs of the tile and all
-4,490 of the macro agree at both corners, in the late and in the early
-view, and the largest difference that the check prints is 0.00 ps. The TT
+and 5 ps (macro). On top-15 and tile-8 all 1,058 arcs of the tile and all
+4,490 of the macro agree at SS, in the late and in the early view, and so
+do those of the tile's late view at FF, with 0.00 ps as the largest
+difference that the check prints. The macro's views and the tile's early view at FF were not
+compared again; on top-14 and tile-7 they agreed in the same way. The TT
 views are not compared.
 
 Port budgets
@@ -296,32 +306,33 @@ The budgets count from the mean clock arrival at the top level's own
 registers, midway between early and late, at each corner. Sign-off computes
 that mean with the tiles as their Liberty views and makes the register nearest
 to it the reference pin of every input and output delay. In the sign-off of
-top-14 the mean was 411.7 ps at SS, 310.3 ps at TT and 253.6 ps at FF after
+top-15 the mean was 413.1 ps at SS, 311.8 ps at TT and 255.0 ps at FF after
 the edge at the ``clk`` pin, and the flat session above reads the same
-411.7 ps and 253.6 ps on top-14. At SS, for example, a pixel bit is timed as
+413.1 ps and 255.0 ps on top-15. At SS, for example, a pixel bit is timed as
 reaching its pin 355 ps after the reference register's clock, which is about
-411.7 + 355 = 766.7 ps after the edge at the ``clk`` pin, midway between
+413.1 + 355 = 768.1 ps after the edge at the ``clk`` pin, midway between
 early and late. The line store meets that when its launching register is
 clocked with the top level's mean and its clock-to-output and wire fit in
-355 ps. The registers at the ports lie within 18.9 ps of the mean at SS and
-17.4 ps at FF (sign-off limit 44.45 ps, top-14).
+355 ps. The registers at the ports lie within 15.8 ps of the mean at SS and
+11.4 ps at FF (sign-off limit 44.45 ps, top-15).
 
 Flat timing counts the same budgets from the mean over every flop of the
-cluster. In functional mode the flat cluster meets setup at SS by +10.1 ps,
-inside the tiles' vertical filter multipliers, and hold at FF by +4.4 ps, on
+cluster. In functional mode the flat cluster meets setup at SS by +10.0 ps,
+inside the tiles' horizontal filter multipliers, and hold at FF by +5.5 ps, on
 a scan path inside the tiles from
-``u_horizontal_window.left_halo_register[0].value[4]_reg`` into
-``u_horizontal_window.window[16]_reg``, which is also the tile's worst hold
-path in its own sign-off (top-14 and tile-7, ``make check-flat-timing``).
-The worst port path, ``m_axis_tready`` into the output register's TLAST bit
-(``output_last_reg``), reads +24.6 ps of setup at SS flat.
+``u_vertical_filter.rounded_sum[16]_reg`` into
+``u_vertical_filter.rounded_sum[12]_reg``, which is also the tile's worst hold
+path in its own sign-off (top-15 and tile-8, ``make check-flat-timing``).
+The worst port path, ``s_axis_tuser`` into the ingress's pixel valid
+register ``u_ingress.gen_slice[7].pixel_valid_reg``, reads +25.4 ps of setup
+at SS flat (``make check-flat-classes``).
 
-Sign-off of top-14 reads a worst setup slack of +21.5 ps, on that same
-``m_axis_tready`` path in functional mode at SS, and a worst hold slack of
-+10.3 ps at FF in both modes, on the top's scan path from
-``u_output_stage.entry_valid[0]_reg`` into
-``u_output_stage.gen_entry[2].value[173]_reg``. ``rst_n`` into
-``reset_reg`` through the test-mode bypass in scan shift reads +51.2 ps of
+Sign-off of top-15 reads a worst setup slack of +22.5 ps, on that same
+``s_axis_tuser`` path in functional mode at SS, and a worst hold slack of
++12.1 ps at FF in both modes, on the top's scan path from
+``u_ingress.gen_slice[6].row_start_reg`` into
+``u_ingress.gen_slice[1].row_start_reg``. ``rst_n`` into
+``reset_reg`` through the test-mode bypass in scan shift reads +46.4 ps of
 hold at FF.
 
 Reset
@@ -347,7 +358,7 @@ every register to its reset value. The stages behind the synchronizer, the
 minimum length and the reason for it are in the specification, under Reset
 pipeline. The testbench's reset run (``+test=reset``) applies resets of
 exactly 4 edges in mid-traffic, falling at several points within a cycle,
-and passed in the sign-off of top-14, on the RTL and on the final netlist.
+and passed in the sign-off of top-15, on the RTL and on the final netlist.
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
 internal reset directly.
 
@@ -386,12 +397,13 @@ at the centre of the south strip. Chains 32 and 33 cover the east half of
 the strips and chains 34 and 35 the west half.
 
 The chain lengths are those of the stitch listings of both levels (runs
-tile-7 and top-14), 29,184 scan flops in all. The longest chain needs 835
-shift cycles, 8.35 us at 100 MHz. ``make check-scan-flat`` on the routed
-netlists of tile-7 and top-14 shifted 64 bits through every one of the 36
-chains, with the tile netlist in every tile, and gave the same lengths and
-the polarities above. Sign-off of top-14 timed the shift mode with a setup
-slack of +7,138 ps at SS and a hold slack of +10.3 ps at FF.
+tile-8 and top-15), 29,184 scan flops in all, the spare flops left out. The
+longest chain needs 835 shift cycles, 8.35 us at 100 MHz. ``make
+check-scan-flat`` on the routed netlists of tile-8 and top-15 shifted 64 bits
+through every one of the 36 chains, with the tile netlist in every tile, and
+gave the same lengths and the polarities above. Sign-off of top-15 timed
+the shift mode with a setup slack of +7,165.6 ps at SS and a hold slack of
++12.1 ps at FF.
 
 Straps and configuration
 ------------------------
@@ -477,7 +489,7 @@ Known risks
 
 The specification names four known risks (Known risks). The table gives the
 worst slack of each risk's own path classes in the flat cluster, in
-functional mode (``make check-flat-classes``, runs top-14 and tile-7), with
+functional mode (``make check-flat-classes``, runs top-15 and tile-8), with
 the other figures measured on it.
 
 .. list-table::
@@ -490,32 +502,32 @@ the other figures measured on it.
      - other figures, run and target
    * - The stall net reaching every tile in one cycle across the full width
      - stall distribution (374 paths)
-     - setup +42.3 at SS and +243.6 at FF, hold +70.8 at SS and +25.4 at FF
+     - setup +67.5 at SS and +236.2 at FF, hold +81.8 at SS and +30.5 at FF
      - Each tile's ``stall_in`` is on a net of its own: no top-level net
-       joins two tiles but the 1,312 planned links (top-14,
+       joins two tiles but the 1,312 planned links (top-15,
        ``make check-links``). The ready input's own path, class south
-       ports, reads +24.6 ps of setup at SS (top-14).
+       ports, reads +26.1 ps of setup at SS (top-15).
    * - Hold on the neighbour links, given differing tile clock latencies
      - neighbour links (1,624 paths), ring turns east and west (116 and 21)
-     - hold +66.9 at FF and +165.2 at SS on the links, +107.8 and +89.2 at
-       FF on the ring turns, setup +459.0 at SS on the links
-     - Adjacent tiles' clock pins are 5.7 ps apart at SS and 6.8 ps at FF,
-       limit 15 ps (top-14 and tile-7, ``make check-clock-tree-SS`` and
+     - hold +70.1 at FF and +168.6 at SS on the links, +108.7 and +80.7 at
+       FF on the ring turns, setup +462.8 at SS on the links
+     - Adjacent tiles' clock pins are 3.3 ps apart at SS and 4.0 ps at FF,
+       limit 15 ps (top-15 and tile-8, ``make check-clock-tree-SS`` and
        ``-FF``).
    * - The 960-bit bus feeding through the north row
      - north ports (993 paths), ingress (976), pixel feedthrough (488)
-     - setup +25.3, +317.6 and +489.5 at SS, hold +34.0, +39.7 and +81.4
+     - setup +25.4, +366.5 and +493.8 at SS, hold +26.9, +38.9 and +81.5
        at FF, in that order
      - All 1,312 links, the 488 pixel feedthrough bits among them, stay in
        their channels. The longest is 1.30 times its channel width (limit
-       1.5), and every pair of pins is straight across, 0 um apart (top-14,
+       1.5), and every pair of pins is straight across, 0 um apart (top-15,
        ``make check-links``, ``make check-pins``).
    * - The multiplier stages on the Vt mix
      - multiplier stages (9,184 paths)
-     - setup +10.1 at SS and +405.8 at FF, hold +42.1 at SS and +18.7 at FF
-     - The multipliers' cells are 1.31% SLVT (1,856 of 141,248 in the 16
-       tiles). SLVT is 2.33% of the tile's cells, 0.01% of the top's and
-       2.21% of the flat cluster's, limit 25% (tile-7 and top-14,
+     - setup +10.1 at SS and +403.7 at FF, hold +52.6 at SS and +21.8 at FF
+     - The multipliers' cells are 1.56% SLVT (2,208 of 141,248 in the 16
+       tiles). SLVT is 2.38% of the tile's cells, 0.04% of the top's and
+       2.27% of the flat cluster's, limit 25% (tile-8 and top-15,
        ``make check-slvt``).
 
 Open items
@@ -528,32 +540,37 @@ Open items
   and tile-5 (release 1.0.1) the output slews differed by up to 0.14 ps on
   the tile and 0.58 ps on the macro at FF, and a port buffer's input read
   0.44 fF early against 0.58 fF late. These figures were not measured again
-  on top-14 and tile-7. The check reads each table at the level's own port
-  load only.
+  on top-14 and tile-7 or on top-15 and tile-8. The check reads each table at
+  the level's own port load only.
 - The top's sign-off, which times the tiles by their views, read the paths
   that start at a tile output 6 to 18 ps (median) better than flat timing,
   at SS for setup and at FF for hold (run top-12, ``runs/top_views.rst``).
   Its configuration takes one tile view a corner, the late one, so its hold
   on these paths leaves out the tile's earlier clock to output (up to
-  11.7 ps at FF on tile-7, see `Timing views`_). Besides that, the view's
+  11.5 ps at FF on tile-8, see `Timing views`_). Besides that, the view's
   arcs stand for a lumped load where the tile's port buffer drives a long
   strip net, and its setup and hold arcs are checks, which sign-off does not
   derate. Flat timing reads the tile netlist and parasitics and is the check
   of these paths. Their least margin there was +25.4 ps of hold at FF and
   +451.3 ps of setup at SS on run top-12. ``make flat-tile-outputs`` was not
-  run on top-13 or top-14, so the comparison and these two figures were not
-  renewed.
-- The repair stage routes every signal net again. Between the stage's last
-  timing and the extracted routes, hold at FF moved by -6.6 to +13.8 ps on
-  the 2,945 endpoints that both timings list among the 3,000 nearest their
-  limit (top-14), and by -26.3 to +11.4 ps on top-13. Keeping the wires of
-  the nets that the stage does not change did not reduce that on top-12
-  (``runs/top_views.rst``). The last stage times the extracted wires and
-  swaps cells on them. On top-13 it also swapped three clock buffers on the
-  launch path of the output stage's ``gen_skew[0]`` to their slower twin,
-  which took two scan links from -8.4 ps at FF to +2.2 ps. On top-14 hold
-  was +9.2 ps at FF on the extracted wires and +10.3 ps after threshold
-  recovery, so the stage swapped no hold or clock cell.
+  run on top-13, top-14 or top-15, so the comparison and these two figures
+  were not renewed.
+- The repair stage routes every signal net again. Since release 1.2 it
+  routes and extracts its clock edits before its hold repair, so that it
+  times its hold repair on its routed clock edits, and its final route keeps
+  the wires of the clock nets whose cells did not change since. Between the
+  stage's last timing and the extracted routes, hold at FF moved by -9.6 to
+  +8.2 ps on the 2,977 endpoints that both timings list among the 3,000
+  nearest their limit, 4 of them by more than 5 ps (top-15), against -6.6 to
+  +13.8 ps and 332 such endpoints on top-14, and -26.3 to +11.4 ps on top-13.
+  Keeping the wires of every net that the stage does not change did not
+  reduce that on top-12 (``runs/top_views.rst``). The last stage times the
+  extracted wires and swaps cells on them. On top-13 it also swapped three
+  clock buffers on the launch path of the output stage's ``gen_skew[0]`` to
+  their slower twin, which took two scan links from -8.4 ps at FF to
+  +2.2 ps. On top-15 hold was +7.8 ps at FF on the extracted wires and
+  +12.1 ps after threshold recovery, so the stage swapped no hold or clock
+  cell.
 
 Renewing the figures
 --------------------
