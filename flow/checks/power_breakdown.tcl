@@ -113,9 +113,25 @@ if {$unannotated} {
 # Clock network
 # Traced from the clock port through every cell that it reaches, up to the
 # register clock pins and the blocks' clock pins
+# Spare flops, whose clock pins sit on their set's tie net, are priced as
+# logic, since they have no clock to share.
+set spare_flops 0
 foreach register [all_registers -cells] {
+  set spare 0
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    set spare_net [get_nets -quiet -of_objects $pin]
+    if {$spare_net ni {"" NULL} && [string match *spare_*_low [get_full_name $spare_net]]} {
+      set spare 1
+    }
+  }
+  if {$spare} {
+    incr spare_flops
+    continue
+  }
   set is_register([get_full_name $register]) 1
 }
+puts "spare flops: $spare_flops unclocked, their clock pins tied low by the spare plan"
 set clock_port $::env(POWER_CLOCK_PORT)
 set queue [get_nets -quiet $clock_port]
 if {$queue eq ""} {
