@@ -546,3 +546,30 @@ remaining causes are those of the ranked list above: the registers' clock
 pins and the clock wires of registers clocked in every cycle, the
 multipliers and the 960-bit ingress, which only finer clock gating in the
 RTL or a row strap for the feedthroughs would reach.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and changes the top's repair
+stage (:doc:`spares`, :doc:`top_repair`). Neither was aimed at power, and
+the goal of at most 83.2 mW still holds. Sign-off of the release build
+(runs tile-8 and top-15) against release 1.1 (tile-7 and top-14), in mW on
+the workload at TT:
+
+==========================  ========  ========
+figure                      1.1       1.2
+==========================  ========  ========
+tile, total                 4.628     4.624
+tile, leakage               0.0121    0.0121
+tile, clock                 0.768     0.767
+top's own cells             9.060     9.076
+top's own clock             2.824     2.878
+cluster                     83.106    83.054
+==========================  ========  ========
+
+The spares leak a few nW a set, too little to show in the tile's leakage at
+this precision, and their flops have no clock, so they add no clock power.
+``make power-breakdown`` prices the unclocked spare flops as logic and
+still sums to sign-off's figures (4.624 and 83.054 mW). The top's clock
+rose by 0.05 mW with the repair stage's new route, and its other cells fell
+by about as much.
