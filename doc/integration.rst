@@ -185,8 +185,8 @@ their clock tree path attributes count the tiles' own insertion. They are
 timed without derates, as a view must be, so they lie between the early and
 late figures above. ``make check-handoff-liberty`` measures the same
 attributes on the flat cluster by path reports, and the two agree within
-0.001 ps (top-14). On top-15 they agree at SS to the 0.00 ps that the check
-prints. The check at FF was not renewed.
+0.001 ps (top-14). On top-15 they agree at SS and FF to the 0.00 ps that
+the check prints.
 
 ============================================  ====================  ====================
 clock tree path (ps, from the ``clk`` pin)    view, SS              view, FF
@@ -268,11 +268,9 @@ check-handoff-liberty`` compares each early view at SS and FF with the
 earliest arrivals of OpenSTA's path reports on the level itself, as it does
 the late view with the latest, within the same tolerances of 2.5 ps (tile)
 and 5 ps (macro). On top-15 and tile-8 all 1,058 arcs of the tile and all
-4,490 of the macro agree at SS, in the late and in the early view, and so
-do those of the tile's late view at FF, with 0.00 ps as the largest
-difference that the check prints. The macro's views and the tile's early view at FF were not
-compared again; on top-14 and tile-7 they agreed in the same way. The TT
-views are not compared.
+4,490 of the macro agree at SS and FF, in the late and in the early view,
+with 0.00 ps as the largest difference that the check prints. The TT views
+are not compared.
 
 Port budgets
 ------------
