@@ -7,12 +7,65 @@ Release 1.2
 Release 1.2 adds spare cells to both levels, so that a later functional
 change can be made in the metal layers alone, and closes two flow items
 that release 1.1 left open. The RTL, the outline, the tile grid, the pins
-and the targets are those of release 1.1. RELEASE_BUILD_TEXT
+and the targets are those of release 1.1. The release build is a fresh
+clone of commit ``0660c42`` built from an empty build folder (``make
+tile-gds tile-views top-gds``). After the first build with spares (run
+top-15a) had shown two slew misses on the final wires, the clone was
+brought up to commit ``bf3bc05`` before its top's repair stage ran, so
+that the stage took inverters on long wires to the strongest inverter; no
+other stage's inputs differ between the two commits. The views were then
+written and committed (``eb68e7f``), and the build was judged there by
+``make signoff`` with ``SIGNOFF_FLAGS=--release``. Its runs are tile-8
+and top-15.
 
 Sign-off
 ~~~~~~~~
 
-RELEASE_SIGNOFF_TEXT
+=========  =====================================================================================
+level      verdict of ``signoff run --release``
+=========  =====================================================================================
+stc_tile   SIGNOFF PASS stc_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+cesme_stc  SIGNOFF PASS cesme_stc: 32 passed; not applicable: frozen, antenna
+=========  =====================================================================================
+
+Both levels are signed off, and the top holds the power goal of release
+1.1: the cluster draws 83.054 mW on the workload at TT (at most 83.2 mW).
+
+======================================  ==============  ==============  ==============
+figure                                  stc_tile        cesme_stc       release 1.1
+======================================  ==============  ==============  ==============
+setup slack, worst mode and corner      +8.8 ps         +22.5 ps        +6.8 / +21.5 ps
+hold slack, worst mode and corner       +5.5 ps         +12.1 ps        +4.4 / +10.3 ps
+static IR drop, worst rail              0.37%           1.05%           0.37% / 1.05%
+power, workload at TT                   4.624 mW        83.054 mW       4.628 / 83.106 mW
+cells (placed, without taps and fill)   13,511          11,389 own      13,266 / 11,188
+spare cells                             192             224             none
+======================================  ==============  ==============  ==============
+
+``make signoff`` ran every own check on the same databases, each with its
+bad-input run. It listed two steps as failed, both on the spare flops,
+whose clock pins are tied low: the clock tree check stopped on their
+infinite arrival (``own-checks``), and the power breakdown on "24 registers
+not reached from clk" (``power-breakdown`` and its bad-input run). Both
+checks were fixed to count such flops apart (commits ``8b4ea3f`` and
+``e7e7932``, which change only those checks), and ``make own-checks`` and
+``make power-breakdown power-breakdown-bad`` and the clock tree check's
+bad-input run then passed on the same databases: flat timing, clock insertion 467.3 ps and skew 44.9 ps at SS,
+adjacent tiles 3.3 ps, SLVT 2.27% flat, links, pins, floorplan and spare
+targets, and the power sums of 4.624 and 83.054 mW. Every other step
+passed in that run: the flat path classes, the floorplan checks with their
+five bad inputs, scan shift through all 36 chains, the four-state reset,
+the late and early views against each level's timing, and the slew guard
+of ``make check-vt-guard``.
+
+Sign-off's DRC of top-15 had run on 586 of the die's 720 windows when
+these notes were written, in the default draw of the release sign-off and
+10 of the 21 seeds that ``make drc-seeds`` planned, with no marker
+outside the stock classes (``runs/drc_windows.txt``).
+
+``signoff lock`` passes, and the CI (``.ci/run``, which calls ``make ci``)
+passed from a fresh clone of commit ``cc8e105`` with an empty HOME: ``ci:
+10 passed, 0 failed``. Later commits change documents and records only.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -23,7 +76,7 @@ Changes since 1.1
   change. They go in after global placement, one set to each bin of
   registers, and are fixed and dont_touch once legal. The tile holds 24 sets
   (192 spares) and the top 28 (224 spares), and every register lies within
-  SPARE_FINAL_TEXT of a spare of every type (at most 25 um). The spare
+  13.2 um (tile) and 20.2 um (top) of a spare of every type (at most 25 um). The spare
   flops' clock pins are tied low, so they draw no clock power and are no
   sinks of the tree, and they stay off the scan chains
   (``runs/spares.rst``).
@@ -50,7 +103,24 @@ Changes since 1.1
 Left open in 1.2
 ~~~~~~~~~~~~~~~~
 
-RELEASE_OPEN_TEXT
+- No functional change has been made with the spare cells, so no metal-only
+  ECO has been routed or signed off with them. The tile's floorplan check
+  can't fail on one moved set, since its neighbours lie within 16 um of its
+  registers, so the tile's bad input moves every set and the top's moves one.
+- The top's spares are 2.0% of its cells against about 1.5% planned, since
+  the 25 um rule along its two strips of about 570 um needs 28 sets.
+- The top's strip match still runs on the global route's estimate. On the
+  repair stage's routed clock the strip groups read -8.6 to +22.1 ps short
+  of their target at SS, and the flat skew is 44.9 ps at SS.
+- The repair stage's retry after DRT-1231 has not run on any layout.
+- The top's early views lie up to 112.5 ps before its late views at SS
+  (``m_axis_tlast``), against 100.5 ps in release 1.1, for the reason given
+  there. The views pass their check.
+- Sign-off's tile views against flat timing on paths from tile outputs, the
+  planted TLAST fault that the ``config`` run misses, and the missing metal
+  fill, as in 1.1 (README, Open items).
+- Sign-off's DRC on 586 of the top's 720 windows. The other 11
+  planned seed runs (60485 17672 124397 41255 7616 55512 15224 197353 197689 7920 75591) were still running.
 
 Release 1.1
 -----------

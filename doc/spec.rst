@@ -571,15 +571,14 @@ tile   24    192     24     1.4%, 26.2 um2                      13.2 um
 top    28    224     28     2.0%, 30.6 um2                      20.2 um
 =====  ====  ======  =====  ==================================  =================
 
-The shares are of the routed level's cells, without fill, decap and taps
-(13,511 in the tile and 11,389 in the top, runs tile-8 and top-15).
-The tile's bins follow from the 1.5% share, so its sets lie closer than the
+The shares are of the routed level's cells without fill, decap and taps
+(13,511 in the tile and 11,389 in the top, runs tile-8 and top-15). The
+tile's bins follow from the 1.5% share, so its sets lie closer than the
 rule asks. The top's registers lie along two strips of about 570 um, and
-there the rule decides the count. With bins of 30 um it takes 28 sets, 18
-along the north strip, 8 in the south strip and one in each side margin,
-where 1.5% of the top's cells would allow 21.
-The tile's spares take 2.4% of its free area (1,083 um2) and the top's much
-less of its strips'.
+there the rule decides the count. With bins of 30 um it takes 28 sets (18
+along the north strip, 8 in the south strip and one in each side margin),
+where 1.5% of the top's cells would allow 21. The tile's spares take 2.4%
+of its free area (1,083 um2), and the top's take much less of its strips.
 
 Every input of a set is on the net of the set's tie-low cell, and every
 output is open. The spare flop's clock pin is tied low as well, so the flop

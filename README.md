@@ -10,60 +10,63 @@ hardened once and placed 16 times under the top level (`cesme_stc`).
 
 ![Routed top level: 16 tiles in two rows, the north strip with the ingress and parser, the south strip with the output stage](runs/cesme_stc_route.png)
 
-Release 1.1 (`doc/release_notes.rst`) recovers workload power and adds
-timing views for the early analysis. Both levels give **SIGNOFF PASS** under
-the release bars from the installed `signoff` command: the tile (run tile-7)
-and the top with the 16 tile views at full size (run top-14), which includes
-release 1.1's goal: the cluster draws 83.106 mW on the workload at TT, at
-most 83.2 mW and 10.1% below release 1.0.1's 92.469 mW. The flat cluster,
+Release 1.2 (`doc/release_notes.rst`) adds spare cells to both levels, so
+that a later functional change can be made in the metal layers alone, and
+closes two flow items of release 1.1: threshold recovery's slack log and
+slew guard, and the repair stage's hold correlation. Both levels give
+**SIGNOFF PASS** under the release bars from the installed `signoff`
+command: the tile (run tile-8) and the top with the 16 tile views at full
+size (run top-15), which holds release 1.1's power goal: the cluster draws
+83.054 mW on the workload at TT, at most 83.2 mW. The flat cluster,
 with the tile netlist in all 16 tiles, meets every target that `signoff`
-does not measure, on the same databases, but sign-off's DRC has not yet
-reached every window of the top. What is still open is listed under Open
-items.
+does not measure, on the same databases. Sign-off's DRC had checked 586 of the top's 720 windows when these figures were written, with no marker outside the stock classes, and the other planned runs were still going. What is still open
+is listed under Open items.
 
 ## Targets and results
 
-Figures are from runs tile-7 and top-14, the release build: a fresh clone
-of commit `67ba051` built from an empty build folder, brought up to commit
-`d167293` (committed views and the list of open sign-off items only, so no
-stage ran again), and judged there by `make signoff
-SIGNOFF_FLAGS=--release`. Sign-off figures are from `runs/signoff.csv`,
-written by `signoff run --record` on that build, and cluster figures from
-the own checks on the same databases. Slack is at SS with 5% derates and
-27 ps setup uncertainty, hold at FF with 10 ps.
+Figures are from runs tile-8 and top-15, the release build: a fresh clone
+of commit `0660c42` built from an empty build folder, brought up to commit
+`bf3bc05` (the repair stage's long-wire rule for inverters) before its
+top's repair stage ran, then to commit `eb68e7f` (committed views, pictures
+and documents only, so no stage ran again), and judged there by `make
+signoff SIGNOFF_FLAGS=--release`. Sign-off figures are from
+`runs/signoff.csv`, written by `signoff run --record` on that build, and
+cluster figures from the own checks on the same databases. Slack is at SS
+with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, tile | slack >= 0 at 889 ps, SS | +6.8 ps | tile-7, sign-off |
-| hold, tile | slack >= 0 at FF | +4.4 ps | tile-7, sign-off |
-| setup, top | slack >= 0 in every mode and corner | +21.5 ps (func SS) | top-14, sign-off |
-| hold, top | slack >= 0 in every mode and corner | +10.3 ps at FF (scan link from the output stage's `entry_valid[0]`) | top-14, sign-off |
-| flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.1 ps func SS, +207.4 ps FF; hold +12.4 ps SS, +4.4 ps FF | top-14 and tile-7, `make check-flat-timing` |
-| flat timing by path class | every class positive | 16 classes; worst setup +10.1 ps (multiplier stages), worst hold +4.4 ps at FF (scan chains) (`runs/flat_classes.rst`) | top-14 and tile-7, `make check-flat-classes` |
-| clock insertion, clock pin to any flop | at most 595 ps | 465.8 ps at SS, 301.8 ps at FF, flat | top-14 and tile-7, `make check-clock-tree` |
-| clock skew, flat cluster | at most 100 ps | 54.0 ps at SS, 45.5 ps at FF | same |
-| adjacent tiles' clock-pin arrival | at most 15 ps | 5.7 ps at SS, 6.8 ps at FF | same |
-| SLVT share | at most 25% of cells | 2.33% tile, 0.01% top, 2.21% flat | top-14 and tile-7, `make check-slvt` |
-| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival; sign-off passes | top-14, sign-off |
-| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-14, `make own-floorplan` |
-| outline | 70,370.0 um2 at most, about 5:1 | 593.688 x 118.530 um, 70,369.8 um2, 5.01 | top-14 |
-| tile outline | 3,085.0 um2 at most | 64.920 x 47.520 um, 3,085.0 um2 | tile-7 |
+| setup, tile | slack >= 0 at 889 ps, SS | +8.8 ps | tile-8, sign-off |
+| hold, tile | slack >= 0 at FF | +5.5 ps | tile-8, sign-off |
+| setup, top | slack >= 0 in every mode and corner | +22.5 ps (func SS) | top-15, sign-off |
+| hold, top | slack >= 0 in every mode and corner | +12.1 ps at FF (scan link from the ingress's `gen_slice[6].row_start`) | top-15, sign-off |
+| flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.0 ps func SS, +210.0 ps FF; hold +18.5 ps SS, +5.5 ps FF | top-15 and tile-8, `make check-flat-timing` |
+| flat timing by path class | every class positive | 16 classes; worst setup +10.1 ps (multiplier stages), worst hold +5.5 ps at FF (scan chains) (`runs/flat_classes.rst`) | top-15 and tile-8, `make check-flat-classes` |
+| clock insertion, clock pin to any flop | at most 595 ps | 467.3 ps at SS, 300.4 ps at FF, flat | top-15 and tile-8, `make check-clock-tree` |
+| clock skew, flat cluster | at most 100 ps | 44.9 ps at SS, 37.7 ps at FF | same |
+| adjacent tiles' clock-pin arrival | at most 15 ps | 3.3 ps at SS, 4.0 ps at FF | same |
+| SLVT share | at most 25% of cells | 2.38% tile, 0.04% top, 2.27% flat | top-15 and tile-8, `make check-slvt` |
+| port budgets, north and south | 355 / 355 ps, 400 / 445 ps | against the top's mean clock arrival; sign-off passes | top-15, sign-off |
+| pin edges | stream, clock, reset, test north; results south | held by the floorplan check | top-15, `make own-floorplan` |
+| outline | 70,370.0 um2 at most, about 5:1 | 593.688 x 118.530 um, 70,369.8 um2, 5.01 | top-15 |
+| tile outline | 3,085.0 um2 at most | 64.920 x 47.520 um, 3,085.0 um2 | tile-8 |
 | tile starting utilization | 58% | 58.0% | tile-3 |
-| placed cells | about 360,000 planned | 223,444 without fill (16 x 13,266 in the tiles, 11,188 in the top, taps included), 485,848 with filler and decap cells | tile-7, top-14 |
-| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-14 |
-| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-7, top-14 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.01% VDD, 1.05% VSS at the specification's feed points | tile-7, top-14, sign-off |
-| power, workload at TT (goal of release 1.1) | at most 83.2 mW for the cluster, 10% below release 1.0.1 | 83.106 mW, 4.628 mW a tile and 9.060 mW in the top (release 1.0.1: 92.469 mW, 5.070 mW a tile, runs tile-5 and top-12) | top-14 and tile-7, sign-off; `make power-breakdown` (`runs/power.rst`) |
-| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-14, `make check-links` |
-| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-14, `make check-pins` |
-| scan chains | at most 1,000 flops | tile 835 and 834, top 586, 587, 653 and 654; all 36 shift 64 bits in simulation of the routed netlists | tile-7, top-14, `make check-scan` |
+| placed cells | about 360,000 planned | 227,565 without taps and fill (16 x 13,511 in the tiles, 11,389 in the top, spares included), 238,432 with the 10,867 taps, 499,331 with filler and decap cells as well | tile-8, top-15 |
+| plain channels | at most 10 um | 7.656 um between columns, 4.320 um between rows | top-15 |
+| routing layers | M1-M6 tile, to M7 top, M8-M9 power | sign-off routing passes at both levels | tile-8, top-15 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.01% VDD, 1.05% VSS at the specification's feed points | tile-8, top-15, sign-off |
+| power, workload at TT (goal of release 1.1) | at most 83.2 mW for the cluster, 10% below release 1.0.1 | 83.054 mW, 4.624 mW a tile and 9.076 mW in the top (release 1.1: 83.106 mW; release 1.0.1: 92.469 mW) | top-15 and tile-8, sign-off; `make power-breakdown` (`runs/power.rst`) |
+| neighbour links | in channel, at most 1.5 x channel width | 1,312 links in their channels, longest 1.30 x | top-15, `make check-links` |
+| pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-15, `make check-pins` |
+| scan chains | at most 1,000 flops | tile 835 and 834, top 586, 587, 653 and 654; all 36 shift 64 bits in simulation of the routed netlists; the 412 spare flops on none | tile-8, top-15, `make check-scan` |
+| spare cells | about 1.5% of each level's cells, at least 8 flops, every register within 25 um of a spare of every type | tile 24 sets, 192 spares (1.4%), 24 flops, farthest register 13.2 um; top 28 sets, 224 spares (2.0%), 28 flops, farthest register 20.2 um; inputs tied, outputs open, fixed and dont_touch, none on a chain | tile-8, top-15, `make own-floorplan` (`runs/spares.rst`) |
 | throughput | at least 0.95 beats per cycle | 0.9956 | testbench workload |
-| testbench, coverage | every run passes, 90% lines and branches | every run passes; top 100% lines, 99.4% branches; tile 100% and 100% | sign-off |
-| mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | sign-off |
-| planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | sign-off |
-| hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | sign-off, `rebuilt` |
-| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-14, tile-7, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | 697 of 720 windows checked by 17 runs (the default draw of the release sign-off and 16 seeds of `make drc-seeds`), no marker outside the stock classes; 23 open | top-14, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| testbench, coverage | every run passes, 90% lines and branches | every run passes; top 100% lines, 99.4% branches; tile 100% and 100% | tile-8, top-15, sign-off |
+| mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | tile-8, top-15, sign-off |
+| planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | tile-8, top-15, sign-off |
+| hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | tile-8, top-15, sign-off, `rebuilt` |
+| Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-15, tile-8, `make check-handoff-liberty` |
+| DRC windows of the top | every window checked once | 586 of 720 windows checked by 11 runs (the default draw of the release sign-off and 10 of the 21 seeds of `make drc-seeds`), no marker outside the stock classes; 134 open | top-15, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -143,7 +146,7 @@ For the first three, the only trace is in `m_axis_tdata` while
 - `doc/interface.rst`: ports, registers and behaviour at the ports.
 - `doc/integration.rst`: notes for placing the cluster in a chip, with the
   measured figures that the neighbours need.
-- `doc/release_notes.rst`: what releases 1.1 and 1.0.1 hold and what they leave open.
+- `doc/release_notes.rst`: what releases 1.2, 1.1 and 1.0.1 hold and what they leave open.
 - `doc/design_review.rst`: findings of the plan's review and their tests.
 - `doc/pin_plan.rst` and `doc/pin_plan.csv`: the tile pin plan, generated by
   `flow/tile/pin_plan_doc.py` and `flow/handoff/pin_plan_table.py`.
@@ -156,8 +159,15 @@ For the first three, the only trace is in `m_axis_tdata` while
 - No functional change has been made with the spare cells, so no
   metal-only ECO has been routed or signed off with them.
 - The top's strip match still runs on the global route's estimate. On the
-  repair stage's routed clock the strip groups read OPEN_STRIP_TEXT short of
-  their target, which the flat skew (OPEN_SKEW_TEXT) holds within its limit.
+  repair stage's routed clock the strip groups read -8.6 to +22.1 ps short
+  of their target at SS, and the flat skew is 44.9 ps at SS.
+- The top's spares are 2.0% of its cells against about 1.5% planned, since
+  the 25 um rule along its two strips of about 570 um needs 28 sets. The
+  tile's floorplan check cannot fail on one moved set, whose neighbours lie
+  within 16 um of its registers, so its bad input moves every set; the
+  top's bad input moves one.
+- The repair stage's retry after a pin without access point (DRT-1231) has
+  not run on any layout.
 - Sign-off on paths that start at a tile output (links, row feedthroughs,
   results) reads better than flat timing, since a Liberty view of a block
   holds a lumped-load arc where the tile's port buffer drives a long strip
@@ -165,13 +175,11 @@ For the first three, the only trace is in `m_axis_tdata` while
   in the top's configuration, the tile's latest clock to output only (the
   early view is for an integrator's own timer). Flat timing is the check of
   these paths (`runs/top_views.rst` for top-12).
-- Sign-off's DRC has checked 697 of top-14's 720 windows, with the default
-  draw of the release sign-off and 16 of the 21 seeds that `make drc-seeds`
-  plans for top-14, and none of the 17 runs found a marker outside the
-  stock classes (`runs/drc_windows.txt`). The 23 windows left need the
-  other 5 seeds (6770 128511 1136 194310 16), at about 125 CPU minutes
-  each, which were not run for this release. Release 1.0.1's top (top-12) had all 720
-  checked.
+- Sign-off's DRC has checked 586 of top-15's 720 windows, with the default
+  draw of the release sign-off and 10 of the 21 seeds that `make
+  drc-seeds` plans, and none of the 11 runs found a marker outside the
+  stock classes (`runs/drc_windows.txt`). The other 11 seeds
+  (60485 17672 124397 41255 7616 55512 15224 197353 197689 7920 75591) were still running when this was written.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
   TLAST beat in the second skid entry. The fault that freezes the stall on
