@@ -19,7 +19,7 @@ command: the tile (run tile-8) and the top with the 16 tile views at full
 size (run top-15), which holds release 1.1's power goal: the cluster draws
 83.054 mW on the workload at TT, at most 83.2 mW. The flat cluster,
 with the tile netlist in all 16 tiles, meets every target that `signoff`
-does not measure, on the same databases. Sign-off's DRC had checked 669 of the top's 720 windows when these figures were written, with no marker outside the stock classes, and the other planned runs were still going. What is still open
+does not measure, on the same databases. Sign-off's DRC has checked all 720 windows of the new top, with no marker outside the stock classes. What is still open
 is listed under Open items.
 
 ## Targets and results
@@ -66,7 +66,7 @@ with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | tile-8, top-15, sign-off |
 | hand-off views | equal to a fresh build | 7 of 7 top views, 10 of 10 tile views | tile-8, top-15, sign-off, `rebuilt` |
 | Liberty views against each level's own timing | within 5 ps (top), 2.5 ps (tile) | every arc of the late and the early views at 0.00 ps, as the check prints it, at SS and FF, both levels | top-15, tile-8, `make check-handoff-liberty` |
-| DRC windows of the top | every window checked once | 669 of 720 windows checked by 16 runs (the default draw of the release sign-off and 15 of the 21 seeds of `make drc-seeds`), no marker outside the stock classes; 51 open | top-15, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
+| DRC windows of the top | every window checked once | 720 of 720 windows checked by 22 runs (the default draw of the release sign-off and 21 seeds of `make drc-seeds`), no marker outside the stock classes | top-15, sign-off DRC with further seeds (`runs/drc_windows.txt`) |
 
 ## RTL freeze
 
@@ -175,11 +175,6 @@ For the first three, the only trace is in `m_axis_tdata` while
   in the top's configuration, the tile's latest clock to output only (the
   early view is for an integrator's own timer). Flat timing is the check of
   these paths (`runs/top_views.rst` for top-12).
-- Sign-off's DRC has checked 669 of top-15's 720 windows, with the default
-  draw of the release sign-off and 15 of the 21 seeds that `make
-  drc-seeds` plans, and none of the 16 runs found a marker outside the
-  stock classes (`runs/drc_windows.txt`). The other 6 seeds
-  (55512 15224 197353 197689 7920 75591) were still running when this was written.
 - The planted fault that drops TLAST in a skid entry is caught by eight
   testbench runs but not by the `config` run, whose traffic never holds a
   TLAST beat in the second skid entry. The fault that freezes the stall on
