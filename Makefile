@@ -18,6 +18,7 @@ all: tile-gds tile-views top-gds
 
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk
 
 # Scan shift and four-state reset checks
 # The netlists are make variables, so the same targets run on the routed
