@@ -199,3 +199,62 @@ kit's hold cells.
      - low
      - Hold repair takes only the RVT hold cells.
      - ``make check-slvt``, sign-off setup at SS on the padded inputs
+
+Configuration lock of release 1.3
+---------------------------------
+
+The three findings below concern the configuration lock of release 1.3 and
+its metal-only ECO on the routed top of release 1.2. Each of them changed
+the ECO's plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The lock flop was to stay off the scan chains with SE tied low. In
+       scan shift it then loads its D input from the chain flops' shift
+       data, so ATPG sees X on the gated write strobe. Faults on the strobe
+       that the release 1.2 patterns catch through the ring valid, such as
+       ``send_pending`` stuck at 0, are lost, and full scan fails.
+     - high
+     - The used ``SDFHx1`` is stitched in metal into the nearest of the
+       top's own chains, with SE on ``scan_en``, SI from a chain flop and its
+       output to that flop's old successor. That chain grows by one flop and
+       one inversion, as the specification states.
+     - Scan shift check on the ECO's routed netlist (``make check-scan``)
+       through every chain, with the lengthened chain's length and order.
+       Hold at FF on the new scan input link. Open, not yet run.
+   * - E2
+     - The floorplan check wants every spare's inputs on its tie net, its
+       outputs open and the cell dont_touch. On the ECO's top it fails on
+       every used cell, and on the rest of a set if dont_touch is cleared for
+       the rewiring and not set again.
+     - medium
+     - The ECO writes the list of the spares that it used and sets
+       dont_touch again. The check accepts a listed cell with driven inputs
+       and holds every other spare to the rules of release 1.2, with the
+       25 um rule counted without the used cells.
+     - ``make check-floorplan`` on the ECO's top passes, and fails on a bad
+       input, an unlisted spare with a driven input. Open, not yet run.
+   * - E3
+     - An incremental detailed route on a routed database also moves
+       neighbouring wires and clock trunks, so a ceiling on rerouted nets
+       taken from the patch's own nets (about 30) fails. Moved clock wires
+       can also shift the arrival difference between adjacent tiles. In run
+       top-3 the reroute took it from the expected 5.9 ps to 13.3 ps,
+       against the 15 ps budget, with hold at FF at +2.2 ps.
+     - medium
+     - The changed nets are routed alone with every other net held, or the
+       moved nets are counted. The ceiling comes from a trial route with
+       margin. The clock tree, link, flat timing and path class checks run
+       again on the ECO's top.
+     - The ``nets_rerouted`` goal of the ``[frozen]`` table in the
+       ``cesme_stc_lock`` sign-off configuration. The own clock tree,
+       neighbour link and flat timing checks on the ECO's top with the
+       unchanged tile. Open, not yet run.

@@ -162,6 +162,7 @@ address            register                       data bits    reset value
 ``16p + 8 + t``    ``HC[p][t]``, pass p, tap t    ``[9:0]``    256 for ``t`` = 2, else 0
 ``0x40``           ``ACTIVE_PASS``                ``[1:0]``    0
 ``0x41``           ``STRIP_WIDTH`` (``W``)        ``[10:0]``   512
+``0x42``           ``CONFIG_LOCK``, release 1.3   ``[0]``      0
 =================  =============================  ===========  ==========================================
 
 ``p`` is 0 to 3 and ``t`` is 0 to 4. Tap ``t`` of ``VC`` multiplies row
@@ -172,7 +173,8 @@ unchanged.
 
 A write of ``STRIP_WIDTH`` outside 8 to 1,024 (after taking bits ``[10:0]``) is
 ignored and ``W`` keeps its value. A write to any address not in the table
-(taps 5 to 7, addresses ``0x42`` and up) is ignored.
+(taps 5 to 7, addresses ``0x43`` and up) is ignored. ``CONFIG_LOCK`` is held
+in the top level alone and is described under `Configuration lock`_.
 
 Ordering
 ~~~~~~~~
@@ -206,6 +208,34 @@ therefore followed by one waiting beat if the line store offers one.
 
 A configuration packet that starts while no row is in flight, for example
 directly after reset, skips step 2.
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the configuration can be locked, so that no later packet
+changes the filter until reset. Software writes the whole configuration
+first and then writes ``0x42`` with bit 0 set, either as the last write of
+the same packet or in a later packet. A write to ``0x42`` with bit 0 clear
+does nothing, and only reset clears the lock. The lock guards a running
+camera against a line store that has lost its row count and sends pixels
+with ``s_axis_tuser`` set.
+
+In the packet that sets the lock, the writes before the locking write are
+applied and the writes after it are not. Any beat can carry the locking
+write, including the first beat and the only beat of a one-beat packet.
+
+While the lock is set, a configuration packet goes through steps 1 to 3 with
+the same handshake, but none of its writes is applied, ``STRIP_WIDTH``
+included, so rows keep their length. Step 4 has no wait, because there is
+nothing to bring back from the tiles. In a packet whose TLAST beat arrives
+after the drain, ``s_axis_tready`` is low after the edge that takes the
+TLAST beat and after the next edge, and the next beat can be accepted at the
+third edge. The edge counts for every packet shape, locked or not, are given
+in the specification's section Configuration lock. Pixel beats, results and
+their timing are the same as without the lock.
+
+Release 1.2 has no lock. There a write to ``0x42`` does nothing at all, and
+every packet is applied.
 
 Reset
 -----

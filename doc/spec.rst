@@ -441,6 +441,81 @@ and the first pixel beat after the packet needs at least three more edges to
 reach a multiplier, so every tile uses the new set for every row after the
 packet. Configuration messages use their own fields and are never frozen.
 
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a configuration lock. Once the system has set the filter
+up, it can lock the configuration, and from then on no configuration packet
+changes the filter until reset. A line store that has lost its row count and
+sends pixels with TUSER set can then no longer rewrite the coefficients of a
+running camera.
+
+==========  ===============  =========  ===========  =======
+address     register         data bits  reset value  release
+==========  ===============  =========  ===========  =======
+``0x42``    ``CONFIG_LOCK``  ``[0]``    0            1.3
+==========  ===============  =========  ===========  =======
+
+A write to ``0x42`` with bit 0 set sets the lock. A write with bit 0 clear
+does nothing, and only reset clears the lock. The lock is one flop in the
+parser (``config_locked``), on the ungated clock, cleared by the top's reset
+register with the other top flops. The tiles hold no copy of it.
+
+While the lock is set, a configuration packet is taken with the same
+handshake as before. ``s_axis_tready`` falls after the first beat, the
+cluster drains, the rest of the packet is taken at up to one beat per cycle,
+and ``s_axis_tready`` falls on the edge that takes the TLAST beat. None of
+the packet's writes is applied. The ring master keeps every write off the
+ring valid, out of its in-flight count and out of its own copy of the strip
+width, so the parser's row count and the tiles' strip width stay equal
+whatever a locked packet writes. Because no write goes onto the ring,
+nothing has to come back from tile ``N-1``, and the pixel stream is released
+as soon as the in-flight count is zero.
+
+In the packet that sets the lock, the writes before the locking write are
+applied and the writes after it are not. The lock is set on the edge that
+sends the locking write, so the next write of the same packet is already
+held back. The locking write itself travels the ring like any other write,
+and the tiles ignore address ``0x42`` as before. The lock can be set by any
+beat of a packet: the first beat (held in the pending register), a middle
+beat, the TLAST beat, or the only beat of a one-beat packet. The parser then
+waits only for the writes that did go onto the ring, and the locking write
+is the last of them.
+
+The handshake timing is counted from the edge ``S`` at which the ring master
+sends the packet's last write, or would send it if the lock were clear. The
+counts hold while the ingress is not frozen from ``S`` to the release. ``S``
+is:
+
+- in a packet of one beat, the edge at which the drain ends and the pending
+  write is sent;
+- in a packet of two beats whose second beat waited in the port register,
+  the edge after that one;
+- in every other packet, the edge after the one that takes the TLAST beat.
+
+The ring round trip and the parser's return register and in-flight count
+take ``N+3`` edges from the edge that sends a write to the edge that loads
+``s_axis_tready`` high, once that write is the last one on the ring.
+
+==========================================  ==================================  ===================
+packet                                      ``s_axis_tready`` loaded high at    first beat after it
+==========================================  ==================================  ===================
+lock clear (as in release 1.2)              ``S+N+3``                           ``S+N+4``
+lock already set                            ``S+1``                             ``S+2``
+sets the lock, locking write sent at ``L``  the later of ``S+1`` and ``L+N+3``  one edge later
+==========================================  ==================================  ===================
+
+For example, take a packet of three beats whose TLAST beat is taken at edge
+``A``, so ``S`` is ``A+1``. With the lock set, ``s_axis_tready`` is low after
+edges ``A`` and ``A+1``, and the next beat can be accepted at ``A+3``. With
+the lock clear, at ``N`` = 16, the next beat can be accepted at ``A+21``, and
+so it can if the TLAST beat itself sets the lock. The drain before ``S`` is
+the same in all three cases.
+
+Pixel traffic, its results and the port timing are the same as in release
+1.2. Release 1.2 has no lock, and there a write to ``0x42`` does nothing at
+all. In both releases a write to ``0x43`` or above does nothing.
+
 Floorplan
 ---------
 
@@ -598,6 +673,20 @@ adds one sink to that leaf. The floorplan check holds both levels to this
 plan: the contents of every set, the distance rule, tied inputs and open
 outputs, the fixed and dont_touch state, and no spare in a chain.
 
+Release 1.3 is the first change that uses spares. Its configuration lock
+is mapped onto the top's spare sets nearest the parser, at the west end of
+the north strip: one ``SDFHx1`` for the lock flop and ten gates from four
+sets for the lock's set term and for the parser's write strobe in its three
+uses (ring valid, in-flight count and strip width copy). The ``SDFHx1`` has
+only a QN output, so the flop holds the lock inverted and its QN is the lock
+itself. The flop's clock pin joins the ungated clock leaf net of the
+register nearest to it, and the flop joins a scan chain (see `Test`_). No cell is added, removed, moved or
+resized. The ECO writes the list of the spares that it used and marks them
+dont_touch again after the rewiring. The floorplan check reads that list. A
+listed spare must have its inputs driven by the new logic, and the listed
+flop is the only spare allowed on a chain. Every other spare keeps the rules
+above, with the distance rule counted without the used cells.
+
 Clocking
 --------
 
@@ -658,6 +747,16 @@ inverted output, so every chain inverts at each stage. In ``func`` the case
 analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1.
 The top's chains start in the north strip beside their ports and end in the
 south strip, so that no scan input crosses the die to its first flop.
+
+In release 1.3 the lock flop is stitched into one of the top's own chains,
+ahead of the chain flop nearest to it. Its SE is on ``scan_en``, its SI
+takes the scan input of that chain flop, and its QN drives that flop's SI.
+That chain is one flop longer than in release 1.2 and has one more
+inversion, so its scan output changes polarity. The other
+chains, the tiles' included, are unchanged. The lock flop must be on a
+chain, unlike an unused spare. Off the chains it would load shift data
+through its D input in scan shift, and the gated write strobe, with the
+faults on it that the release 1.2 patterns catch, could no longer be tested.
 
 Known risks
 -----------

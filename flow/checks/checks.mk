@@ -93,6 +93,8 @@ DRC_SEARCH ?= 200000
 DRC_SCRIPT_JOBS ?= 3
 DRC_WINDOWS_TABLE ?= runs/drc_windows.txt
 DRC_TOP_DEF ?= $(TOP_DIR)/6_final.def
+DRC_CONFIG ?= signoff/cesme_stc.toml
+DRC_DESIGN ?= cesme_stc
 DRC_WINDOWS = $(PYTHON) flow/checks/drc_windows.py --def $(DRC_TOP_DEF) --jobs $(DRC_SCRIPT_JOBS)
 drc_runs = $(DRC_EXTRA_RUNS) $(foreach seed,$(1),seed$(seed)=$(DRC_RUNS_DIR)/seed$(seed))
 
@@ -104,7 +106,7 @@ DRC_BAD_DROP ?= $(lastword $(DRC_SEEDS))
 
 drc-seeds:
 	@mkdir -p $(CHECK_DIR)
-	$(OPENROAD_PYTHON) flow/checks/drc_seeds.py $(TOP_CHECK_DB) --design cesme_stc --seeds $(DRC_SEARCH) \
+	$(OPENROAD_PYTHON) flow/checks/drc_seeds.py $(TOP_CHECK_DB) --design $(DRC_DESIGN) --seeds $(DRC_SEARCH) \
 	  --jobs $(DRC_SCRIPT_JOBS) $(if $(DRC_HAVE),--have $(DRC_HAVE)) --out $(CHECK_DIR)/drc_seeds.txt
 
 # A run's log sits beside its folder, since a run empties its folder first
@@ -112,7 +114,7 @@ drc-seed-runs:
 	@test -n "$(DRC_SEEDS)" || { echo "FAIL: give DRC_SEEDS, as make drc-seeds prints them"; exit 1; }
 	@mkdir -p $(DRC_RUNS_DIR)
 	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_AT_ONCE) -I SEED sh -c \
-	  '$(SIGNOFF) run signoff/cesme_stc.toml --only drc -j $(DRC_JOBS) --seed SEED --out $(DRC_RUNS_DIR)/seedSEED \
+	  '$(SIGNOFF) run $(DRC_CONFIG) --only drc -j $(DRC_JOBS) --seed SEED --out $(DRC_RUNS_DIR)/seedSEED \
 	  > $(DRC_RUNS_DIR)/seedSEED.log 2>&1; status=$$?; \
 	  echo "seed SEED: $$(grep -h "^SIGNOFF" $(DRC_RUNS_DIR)/seedSEED.log || echo "no verdict, exit $$status")"; exit $$status'
 

@@ -122,3 +122,15 @@ eco-probe: $(ECO_DIR)/6_final.odb $(ECO_DIR)/1_synth.v
 
 signoff-lock: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v tile-views
 	$(SIGNOFF) run signoff/cesme_stc_lock.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Picture of the ECO region, the used spares boxed and the changed wires in colour
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/6_final_eco.png
+
+$(ECO_DIR)/6_final_eco.png: $(ECO_DIR)/6_final.odb flow/eco/eco_image.py
+	@echo "klayout flow/eco/eco_image.py"
+	@klayout -zz -r flow/eco/eco_image.py -rd def_file=$(ECO_DIR)/6_final.def \
+	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF))" -rd changed_file=$(ECO_DIR)/changed_nets.txt \
+	  -rd spares_file=$(ECO_DIR)/used_spares.txt -rd image_file=$@ -rd width=3000 \
+	  > $(ECO_DIR)/logs/6_final_eco_image.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/6_final_eco_image.log; echo "FAILED: eco image, see $(ECO_DIR)/logs/6_final_eco_image.log"; exit 1; }
