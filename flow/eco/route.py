@@ -22,8 +22,17 @@ design = Design(tech)
 design.readDef(f"{eco_dir}/7_1_edit.def")
 block = design.getBlock()
 
-with open(f"{eco_dir}/changed_nets.txt") as stream:
+with open(env["ECO_ROUTE_NETS"]) as stream:
     changed = {line.strip() for line in stream if line.strip()}
+
+# Held nets beside a changed wire that broke a rule in an earlier round are
+# routed again too, so they lose their wires like the changed nets
+for name in sorted(changed):
+    net = block.findNet(name)
+    if net is None:
+        raise SystemExit(f"eco route: no net {name}")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 
 # Held nets as special nets
 held = 0
