@@ -132,12 +132,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch changes 27 nets (the trial route of the first ECO run), and the
-# held route leaves every other net as it was. The ceiling leaves room for
-# the hold and slew repair's own nets.
+# The patch changes 31 nets, and the held route's check added six held
+# neighbours, 37 in the trial route (runs/eco_lock.rst). The ceiling leaves
+# room for a hold or slew repair's own nets and a neighbour round more.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 45
 
 # Workload power at TT, the goal of release 1.2
 [[goal]]

@@ -13,7 +13,7 @@ export TILE_START_UTILIZATION := $(TILE_UTILIZATION)
 .PHONY: ci check-model check-bench check-mutants check-floorplan check-floorplan-tile check-floorplan-top \
   check-floorplan-bad check-floorplan-bad-top early early-tile early-top
 
-CI_STEPS := check-model check-bench ci-tile check-floorplan-tile check-floorplan-bad early-tile early-top \
+CI_STEPS := check-model check-bench check-bench-lock ci-tile check-floorplan-tile check-floorplan-bad early-tile early-top \
   check-scan-tile check-reset-x check-reset-x-bad
 
 # Each step stops make on a failure, so reaching the end means all passed

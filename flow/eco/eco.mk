@@ -4,7 +4,10 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/stc_parser.patch eco/model.patch eco/testbench.patch)
 
-.PHONY: eco-src
+.PHONY: eco-src eco-build
+
+# Everything that the ECO's sign-off and checks read
+eco-build: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final_eco.png
 
 # Patched sources
 # The copy holds the RTL, testbench, model and cases of release 1.2 with the
@@ -25,6 +28,13 @@ $(ECO_SRC)/done: $(ECO_DIR)/src.stamp
 	@cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py
 	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 	@touch $@
+
+# The patched testbench on the patched RTL, for CI: a patch that no longer
+# applies or passes fails here
+.PHONY: check-bench-lock
+check-bench-lock: eco-src
+	$(SIGNOFF) run signoff/cesme_stc_lock.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(CHECK_DIR)/cesme_stc_lock_bench
 
 # Synthesis of the patched RTL
 # The top's own script on the patched copy gives the netlist that
@@ -61,24 +71,23 @@ $(ECO_DIR)/7_1_edit.odb: $(ECO_DIR)/7_1_edit.stamp
 	$(call run_openroad,flow/eco/edit.tcl,$(ECO_DIR)/logs/7_1_edit.log,^eco:)
 
 # Route of the changed nets, every other net held
-ECO_ROUTE_ENV := TECH_LEF CELL_LEFS TILE_LEF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENT
+# A round routes the nets in a scratch session, splices them into the edited
+# DEF and runs the router's DRC over their region. A held net that breaks a
+# rule beside a new wire joins the routed nets in the next round.
+ECO_ROUTE_ENV := TECH_LEF CELL_LEFS TILE_LEF TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENT ECO_ROUTE_ROUNDS
+export ECO_ROUTE_ROUNDS := 3
 
 .PHONY: eco-route
-eco-route: $(ECO_DIR)/7_2_route.def
+eco-route: $(ECO_DIR)/7_3_merged.def
 
 $(ECO_DIR)/7_2_route.stamp: $(ECO_DIR)/7_1_edit.odb FORCE
-	@$(STAMP) $@ --files $(ECO_DIR)/7_1_edit.def $(ECO_DIR)/changed_nets.txt flow/eco/route.py --env $(ECO_ROUTE_ENV)
+	@$(STAMP) $@ --files $(ECO_DIR)/7_1_edit.def $(ECO_DIR)/changed_nets.txt flow/eco/route.py flow/eco/route_loop.py \
+	  flow/eco/merge.py flow/eco/route_check.tcl --env $(ECO_ROUTE_ENV)
 
-$(ECO_DIR)/7_2_route.def: $(ECO_DIR)/7_2_route.stamp
-	@mkdir -p $(ECO_DIR)/reports
-	@echo "openroad -python flow/eco/route.py"
-	@$(OPENROAD) -python -no_splash -exit -threads $(NUM_THREADS) flow/eco/route.py > $(ECO_DIR)/logs/7_2_route.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/7_2_route.log; echo "FAILED: flow/eco/route.py, see $(ECO_DIR)/logs/7_2_route.log"; exit 1; }
-	@grep -E '^eco route:' $(ECO_DIR)/logs/7_2_route.log
-
-# Merged DEF and the ECO's final database
-$(ECO_DIR)/7_3_merged.def: $(ECO_DIR)/7_2_route.def flow/eco/merge.py
-	@$(PYTHON) flow/eco/merge.py $(ECO_DIR)/7_1_edit.def $< $(ECO_DIR)/changed_nets.txt $@
+$(ECO_DIR)/7_3_merged.def: $(ECO_DIR)/7_2_route.stamp
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	@echo "eco route rounds"
+	@OPENROAD=$(OPENROAD) $(PYTHON) flow/eco/route_loop.py
 
 ECO_FINAL_ENV := $(TOP_FINAL_ENV) TILE_LEF TOP_FLOW_SDC
 
@@ -130,7 +139,7 @@ eco-image: $(ECO_DIR)/6_final_eco.png
 $(ECO_DIR)/6_final_eco.png: $(ECO_DIR)/6_final.odb flow/eco/eco_image.py
 	@echo "klayout flow/eco/eco_image.py"
 	@klayout -zz -r flow/eco/eco_image.py -rd def_file=$(ECO_DIR)/6_final.def \
-	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF))" -rd changed_file=$(ECO_DIR)/changed_nets.txt \
+	  -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF))" -rd changed_file=$(ECO_DIR)/routed_nets.txt \
 	  -rd spares_file=$(ECO_DIR)/used_spares.txt -rd image_file=$@ -rd width=3000 \
 	  > $(ECO_DIR)/logs/6_final_eco_image.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/6_final_eco_image.log; echo "FAILED: eco image, see $(ECO_DIR)/logs/6_final_eco_image.log"; exit 1; }
