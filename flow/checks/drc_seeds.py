@@ -252,6 +252,13 @@ def main():
     if left:
         fail(f"{left.bit_count()} windows are in no draw of seeds 1 to {args.seeds}: {names(left, rows)}")
 
+    if not chosen:
+        print(f"{LABEL}: the {len(have)} runs before cover all {total} windows, no seed more")
+        if args.out:
+            with open(args.out, "w") as stream:
+                stream.write("\n")
+        return
+
     # The seed with the most windows of its own goes last, so that the
     # bad-input run, which drops the last run, leaves windows unchecked
     last = max((seed for seed, _ in chosen), key=lambda seed: sole[seed].bit_count())

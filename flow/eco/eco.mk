@@ -89,7 +89,9 @@ $(ECO_DIR)/7_3_merged.def: $(ECO_DIR)/7_2_route.stamp
 	@echo "eco route rounds"
 	@OPENROAD=$(OPENROAD) $(PYTHON) flow/eco/route_loop.py
 
-ECO_FINAL_ENV := $(TOP_FINAL_ENV) TILE_LEF TOP_FLOW_SDC
+# Hold margin of the patch's paths at FF on the extracted wires
+export ECO_HOLD_MARGIN_PS := 5
+ECO_FINAL_ENV := $(TOP_FINAL_ENV) TILE_LEF TOP_FLOW_SDC ECO_HOLD_MARGIN_PS
 
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_DIR)/6_final.odb

@@ -87,6 +87,28 @@ report_checks -through $patch_outputs -path_delay min -scenes FF -group_path_cou
 report_checks -to $patch_inputs -path_delay min -scenes FF -group_path_count 10 -digits 1 \
   > $report_dir/6_final_patch_inputs_hold.rpt
 
+# The patch's paths must meet hold at FF with the stage's margin and break
+# no slew limit. A miss stops the stage: its fix is a spare buffer or
+# inverter pair in the edit stage.
+set patch_hold {}
+foreach report {6_final_patch_hold.rpt 6_final_patch_inputs_hold.rpt} {
+  set file [open $report_dir/$report]
+  set text [read $file]
+  close $file
+  lappend patch_hold {*}[lmap {- slack} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \(} $text] { set slack }]
+}
+if {![llength $patch_hold]} {
+  error "eco final: the patch's hold reports hold no path"
+}
+set patch_hold [tcl::mathfunc::min {*}$patch_hold]
+puts [format "patch_hold_ff_ps %.1f" $patch_hold]
+if {$patch_hold < $::env(ECO_HOLD_MARGIN_PS)} {
+  error "eco final: a patch path meets hold by [format %.1f $patch_hold] ps, under $::env(ECO_HOLD_MARGIN_PS) ps"
+}
+if {[sta::max_slew_violation_count]} {
+  error "eco final: [sta::max_slew_violation_count] pins break the slew limit"
+}
+
 foreach file {6_final.def 6_final.v 6_final.spef 6_final.odb} {
   file rename -force $out_dir/$file.tmp $out_dir/$file
 }
