@@ -19,6 +19,7 @@ all: tile-gds tile-views top-gds
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
+include flow/eco/eco_checks.mk
 
 # Scan shift and four-state reset checks
 # The netlists are make variables, so the same targets run on the routed
@@ -96,16 +97,30 @@ check-reset-x-bad:
 	@echo "PASS: the reset check fails on the deliberate fault"
 
 # Full build and sign-off of every level, outside CI
-# Every step runs even when an earlier one fails, so one run lists every miss.
+# make signoff first builds both levels, the ECO and the hand-off views, and
+# then runs every step even when an earlier one fails, so one run lists every
+# miss. The three sign-off runs go side by side with the own checks of each
+# top, which run one after another in a lane of their own, since several of
+# them share parasitics and liberty copies. The power breakdowns follow the
+# sign-off runs. Each step's output is kept in its own log.
 # The views' check runs on the hand-off files, after the sign-off steps that
 # write them, and its bad-input run stays a step of its own beside it, as the
 # scan and reset checks' do.
-SIGNOFF_STEPS := signoff-tile signoff-top own-checks own-checks-bad check-flat-classes check-floorplan check-scan \
+SIGNOFF_RUNS := signoff-tile signoff-top signoff-lock
+SIGNOFF_STEPS := own-checks own-checks-bad check-flat-classes check-floorplan check-scan \
   check-scan-bad check-reset-x check-reset-x-bad check-handoff-liberty check-handoff-liberty-bad \
-  power-breakdown power-breakdown-bad check-vt-guard
+  check-vt-guard
+SIGNOFF_ECO_STEPS = $(filter-out $(SIGNOFF_AFTER_RUNS),$(ECO_SIGNOFF_STEPS))
+# The power breakdowns price each level on its sign-off run's folder
+SIGNOFF_AFTER_RUNS := power-breakdown power-breakdown-bad eco-power-breakdown eco-power-breakdown-bad
 FINAL_NETLISTS := SCAN_TILE_NETLIST=build/stc_tile/6_final.v SCAN_TOP_NETLIST=build/cesme_stc/6_final.v
+SIGNOFF_LOGS := build/signoff_steps
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_STEP_SETTINGS = $(if $(filter signoff-lane-signoff-%,$@),SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS))
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-build signoff-tile signoff-top signoff-lock signoff-lanes signoff-lane-own signoff-lane-eco \
+  signoff-lane-after \
+  $(addprefix signoff-lane-,$(SIGNOFF_RUNS))
 
 # SIGNOFF_FLAGS = --release applies the release bars
 SIGNOFF_FLAGS ?=
@@ -116,10 +131,35 @@ signoff-tile: tile-gds tile-views
 signoff-top: top-gds
 	$(SIGNOFF) run signoff/cesme_stc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-build: all handoff-tile handoff-top eco-build
+
+# One step: its log, and a mark when it fails
+signoff_step = $(MAKE) -j1 --no-print-directory $(1) $(FINAL_NETLISTS) $(SIGNOFF_STEP_SETTINGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
+  && echo "signoff: $(1) passed" || { touch $(SIGNOFF_LOGS)/$(1).failed; echo "signoff: $(1) FAILED, see $(SIGNOFF_LOGS)/$(1).log"; }
+
+$(addprefix signoff-lane-,$(SIGNOFF_RUNS)): signoff-lane-%:
+	@$(call signoff_step,$*)
+
+signoff-lane-own:
+	@for step in $(SIGNOFF_STEPS); do $(call signoff_step,$$step); done
+
+signoff-lane-eco:
+	@for step in $(SIGNOFF_ECO_STEPS); do $(call signoff_step,$$step); done
+
+signoff-lane-after: $(addprefix signoff-lane-,$(SIGNOFF_RUNS))
+	@for step in $(SIGNOFF_AFTER_RUNS); do $(call signoff_step,$$step); done
+
+# The tops' runs judge the tile's GDS by the tile's own run, so it goes first
+signoff-lane-signoff-top signoff-lane-signoff-lock: signoff-lane-signoff-tile
+
+signoff-lanes: $(addprefix signoff-lane-,$(SIGNOFF_RUNS)) signoff-lane-own signoff-lane-eco signoff-lane-after
+
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_step,signoff-build)
+	@if [ ! -e $(SIGNOFF_LOGS)/signoff-build.failed ]; then \
+	  $(MAKE) --no-print-directory -j $(words $(SIGNOFF_RUNS) own eco) signoff-lanes; \
+	fi
+	@failed="$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -130,6 +130,45 @@ if {$flops && $top_flops} {
     $top_flops [expr {$top_middle_sum / $top_flops}]]
 }
 puts "spare flops: $spare_flops unclocked and left out, their clock pins tied low by the spare plan"
+
+# Spares that an ECO used
+# A listed spare flop is clocked like any other register, and an unlisted
+# one must stay off the clock.
+if {[info exists ::env(CLOCK_USED_SPARES)] && $::env(CLOCK_USED_SPARES) ne ""} {
+  set used {}
+  if {[catch {open $::env(CLOCK_USED_SPARES)} stream]} {
+    lappend faults "used-spare list $::env(CLOCK_USED_SPARES) is missing"
+  } else {
+    foreach line [split [read $stream] "\n"] {
+      if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+      dict set used [lindex $line 0] 1
+    }
+    close $stream
+  }
+  set used_clocked 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {^(spare_[0-9]+_[^/]+)/} $name -> cell]} continue
+    set arrival [late $pin]
+    set clocked [expr {$arrival ne "" && abs($arrival) < 1e20}]
+    if {![dict exists $used $cell]} {
+      if {$clocked} {
+        lappend faults "spare flop $cell is clocked but not in the used-spare list"
+      }
+      continue
+    }
+    if {!$clocked} {
+      lappend faults "used spare flop $cell gets no clock edge"
+      continue
+    }
+    incr used_clocked
+    set leaf [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $leaf -filter "direction == output"]
+    puts [format "used spare flop %s: late %.1f ps, midway %.1f ps, on %s from %s" $cell $arrival [middle $pin] \
+      [get_full_name $leaf] [expr {$driver eq "" ? "no driver" : [get_full_name $driver]}]]
+  }
+  puts "used spare flops: $used_clocked clocked, as the list $::env(CLOCK_USED_SPARES) gives"
+}
 puts [format "skew: %.1f ps, from %.1f at %s to %.1f at %s (limit %s)" $skew $lowest $lowest_pin $highest $highest_pin $::env(CLOCK_MAX_SKEW_PS)]
 puts [format "adjacent tiles: %.1f ps between strips %s (limit %s)" $adjacent $adjacent_pair $::env(CLOCK_MAX_ADJACENT_PS)]
 # The two budgets split the insertion limit between the levels. They are

@@ -7,8 +7,14 @@ from collections import Counter
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from used_spares import SpareListError, read_used_spares  # noqa: E402
+
 problems = []
 notes = []
+
+# Spares that an ECO used, by name, from --used-spares
+used_spares = {}
 
 
 def fail(message):
@@ -157,10 +163,14 @@ def is_spare(inst):
     return inst.getName().startswith("spare_")
 
 
+def is_free_spare(inst):
+    return is_spare(inst) and inst.getName() not in used_spares
+
+
 def trace_chains(block, first_chain, chains, plain_pattern):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and not inst.getMaster().isBlock()]
-    spares = [inst for inst in flops if is_spare(inst)]
-    flops = [inst for inst in flops if not is_spare(inst)]
+    spares = [inst for inst in flops if is_free_spare(inst)]
+    flops = [inst for inst in flops if not is_free_spare(inst)]
     scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
     plain = [inst for inst in flops if inst not in scan_flops and not inst.getMaster().getName().startswith("ICG")]
     for inst in plain:
@@ -209,6 +219,9 @@ def trace_chains(block, first_chain, chains, plain_pattern):
             fail(f"scan: spare flop {inst.getName()} is on chain {on_chain[inst.getName()]}")
     notes.append(f"scan: {len(scan_flops)} scan flops, {len(plain)} plain flops, chains {lengths}")
     notes.append(f"scan: {len(spares)} spare flops off the chains, since an unused spare holds no state to test")
+    for inst in flops:
+        if is_spare(inst) and inst.getName() in on_chain:
+            notes.append(f"scan: used spare flop {inst.getName()} on chain {on_chain[inst.getName()]}")
     return scan_flops
 
 
@@ -240,6 +253,9 @@ def check_spares(block):
         fail("spares: the level holds no spare cells")
         return
     by_type = {master: [] for master in plan}
+    free_by_type = {master: [] for master in plan}
+    if used_spares:
+        check_used_list(block)
     for key, members in sorted(sets.items()):
         counts = Counter(inst.getMaster().getName() for inst in members)
         logic = {master: count for master, count in counts.items() if master not in ties}
@@ -252,6 +268,8 @@ def check_spares(block):
             master = inst.getMaster().getName()
             if master in by_type:
                 by_type[master].append(centre(inst))
+                if is_free_spare(inst):
+                    free_by_type[master].append(centre(inst))
             check_spare_cell(inst, members, ties)
     cells = sum(len(points) for points in by_type.values())
     flops = sum(len(points) for master, points in by_type.items() if block.getDb().findMaster(master).isSequential())
@@ -265,32 +283,82 @@ def check_spares(block):
         fail(f"spares: {flops} spare flops, planned at least 8")
     notes.append(f"spares: {len(sets)} sets, {cells} cells ({100 * cells / standard:.2f}% of {standard} standard cells), "
                  f"{flops} flops, {area:.1f} um2 with their ties")
+    if used_spares:
+        free = sum(len(points) for points in free_by_type.values())
+        notes.append(f"spares: {cells - free} used by the ECO, {free} free, and the distance rule counts the free ones")
 
-    # Distance from every register to a spare of each type
+    # Distance from every register to a spare of each type. A used spare
+    # flop is a register now.
     registers = [inst for inst in block.getInsts()
                  if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
-                 and not inst.getMaster().getName().startswith("ICG") and not is_spare(inst)]
+                 and not inst.getMaster().getName().startswith("ICG") and not is_free_spare(inst)]
     worst = 0.0
     far = 0
+    far_by_type = Counter()
+    worst_by_type = Counter()
     for inst in registers:
         x, y = centre(inst)
-        for master, points in by_type.items():
+        for master, points in free_by_type.items():
             if not points:
                 continue
             distance = min(abs(x - px) + abs(y - py) for px, py in points)
             worst = max(worst, distance)
+            worst_by_type[master] = max(worst_by_type[master], distance)
             if distance > limit:
                 far += 1
+                far_by_type[master] += 1
                 if far <= 10:
                     fail(f"spares: {inst.getName()} lies {micron(block, distance):.1f} um from the nearest {master}")
     if far > 10:
         fail(f"spares: {far - 10} more registers lie too far from a spare")
-    for master, points in by_type.items():
+    for master, points in free_by_type.items():
         if not points:
             fail(f"spares: no {master} in the level")
     notes.append(f"spares: every one of {len(registers)} registers within {micron(block, worst):.1f} um of a spare "
                  f"of each type (limit {micron(block, limit):.0f} um)" if far == 0 else
                  f"spares: {far} register and type pairs beyond {micron(block, limit):.0f} um")
+    if used_spares:
+        for master in free_by_type:
+            notes.append(f"spares: {master}: {len(free_by_type[master])} free, farthest register "
+                         f"{micron(block, worst_by_type[master]):.1f} um, {far_by_type[master]} beyond "
+                         f"{micron(block, limit):.0f} um")
+
+
+def check_used_list(block):
+    """Every listed spare is there, of its listed cell, and each listed pin
+    is on the net that the list gives it. Their dont_touch and fixed
+    status are checked with every other spare's."""
+    held = 0
+    for name, entry in used_spares.items():
+        inst = block.findInst(name)
+        if inst is None or not is_spare(inst):
+            fail(f"spares: used spare {name} is not a spare of the level")
+            continue
+        if inst.isDoNotTouch() and inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+            held += 1
+        if inst.getMaster().getName() != entry["cell"]:
+            fail(f"spares: used spare {name} is {inst.getMaster().getName()}, listed as {entry['cell']}")
+        for pin, reference in entry["pins"]:
+            iterm = inst.findITerm(pin)
+            if iterm is None:
+                fail(f"spares: used spare {name} has no pin {pin}")
+                continue
+            if "/" in reference:
+                other, other_pin = reference.rsplit("/", 1)
+                other_inst = block.findInst(other)
+                other_iterm = None if other_inst is None else other_inst.findITerm(other_pin)
+                expected = None if other_iterm is None else other_iterm.getNet()
+            else:
+                expected = block.findNet(reference)
+            actual = iterm.getNet()
+            if expected is None:
+                fail(f"spares: the list puts {name}/{pin} on {reference}, which the level does not hold")
+            elif actual is None or actual.getId() != expected.getId():
+                fail(f"spares: used {name}/{pin} is on {'no net' if actual is None else actual.getName()}, "
+                     f"the list gives {expected.getName()}")
+    notes.append(f"spares: {len(used_spares)} used spares listed, "
+                 f"{sum(len(entry['pins']) for entry in used_spares.values())} pins held to the list, "
+                 f"{held} dont_touch and fixed")
 
 
 def check_spare_cell(inst, members, ties):
@@ -301,12 +369,17 @@ def check_spare_cell(inst, members, ties):
     if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
         fail(f"spares: {name} is {inst.getPlacementStatus()}, not fixed")
     own = {member.getId() for member in members}
+    listed = {pin for pin, _ in used_spares[name]["pins"]} if name in used_spares else set()
     for iterm in inst.getITerms():
         pin = iterm.getMTerm().getName()
         net = iterm.getNet()
         if iterm.getSigType() in ("POWER", "GROUND"):
             if net is None:
                 fail(f"spares: {name}/{pin} is not on a supply net")
+            continue
+        # The patch drives the listed pins, which check_used_list holds to
+        # their nets
+        if pin in listed:
             continue
         if iterm.isInputSignal():
             drivers = [] if net is None else [other for other in net.getITerms() if other.isOutputSignal()]
@@ -553,7 +626,15 @@ def main():
     parser.add_argument("level", choices=["tile", "top"])
     parser.add_argument("placed")
     parser.add_argument("--floorplan")
+    parser.add_argument("--used-spares", help="spares that an ECO used, as flow/eco/edit.tcl lists them")
     args = parser.parse_args()
+    if args.used_spares:
+        try:
+            used_spares.update(read_used_spares(args.used_spares))
+        except SpareListError as error:
+            print(f"FAIL: {error}")
+            print(f"floorplan targets {args.level}: FAIL (no used-spare list)")
+            sys.exit(1)
     if args.level == "tile":
         if args.floorplan is None:
             print("FAIL: the tile check needs --floorplan")

@@ -168,6 +168,37 @@ if {$unclocked} {
   lappend faults "$unclocked registers not reached from $clock_port"
 }
 
+# Spares that an ECO used
+# A listed spare flop has a clock now and is priced as a register. An
+# unlisted one keeps its clock pin on its tie net.
+if {[info exists ::env(POWER_USED_SPARES)] && $::env(POWER_USED_SPARES) ne ""} {
+  set used_spares {}
+  if {[catch {open $::env(POWER_USED_SPARES)} stream]} {
+    lappend faults "used-spare list $::env(POWER_USED_SPARES) is missing"
+  } else {
+    foreach line [split [read $stream] "\n"] {
+      if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+      dict set used_spares [lindex $line 0] 1
+    }
+    close $stream
+  }
+  set priced {}
+  foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    if {![string match spare_* $name]} continue
+    if {[dict exists $used_spares $name]} {
+      if {[info exists clock_pin($name)]} {
+        lappend priced $name
+      } else {
+        lappend faults "used spare flop $name is not priced as a clocked register"
+      }
+    } elseif {[info exists is_register($name)]} {
+      lappend faults "spare flop $name has a clock but is not in the used-spare list"
+    }
+  }
+  puts "used spare flops: [llength $priced] priced as clocked registers ([join $priced {, }])"
+}
+
 # Instance power
 set scene [sta::cmd_scene]
 set instances [sta::network_leaf_instances]

@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from used_spares import SpareListError, read_used_spares  # noqa: E402
+
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 FLAVOUR_ORDER = ["LVT", "RVT", "SLVT"]
 CELL_FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
@@ -201,8 +204,17 @@ def by_group(instances):
     return table, counts
 
 
+# Top cells that an ECO took from the spares, and the unit of its patch
+used_cells = set()
+used_unit = None
+
+
 def unit_rules(level):
-    return [(re.compile(pattern), unit) for pattern, unit in UNITS[level]]
+    rules = [(re.compile(pattern), unit) for pattern, unit in UNITS[level]]
+    if level == "top" and used_cells:
+        names = "|".join(re.escape(name) for name in sorted(used_cells))
+        rules.insert(0, (re.compile(rf"^({names})$"), used_unit))
+    return rules
 
 
 def named_unit(name, rules):
@@ -317,6 +329,8 @@ def by_unit(level, instances, unit):
 
 
 def register_group(level, name):
+    if level == "top" and name in used_cells:
+        return used_unit
     for pattern, group in REGISTER_GROUPS[level]:
         if re.search(pattern, name):
             return group
@@ -367,6 +381,7 @@ def signed_off(path):
 
 
 def main():
+    global used_unit
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-rows", required=True)
     parser.add_argument("--top-rows", required=True)
@@ -375,10 +390,20 @@ def main():
     parser.add_argument("--tiles", type=int, required=True)
     parser.add_argument("--tolerance-pct", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used-spares", help="top spares that an ECO used, as flow/eco/edit.tcl lists them")
+    parser.add_argument("--used-unit", help="unit of the ECO's patch, which its used spares join")
     args = parser.parse_args()
 
     faults = []
     try:
+        if args.used_spares:
+            if args.used_unit not in UNIT_ORDER["top"]:
+                raise Unparsed(f"--used-unit {args.used_unit!r} is not a unit of the top")
+            used_unit = args.used_unit
+            try:
+                used_cells.update(read_used_spares(args.used_spares))
+            except SpareListError as error:
+                raise Unparsed(str(error))
         tile, tile_nets, _ = read_level(args.tile_rows)
         top, top_nets, top_block_pins = read_level(args.top_rows)
         tile_figures = signed_off(args.tile_report)

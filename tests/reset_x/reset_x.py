@@ -34,6 +34,9 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     parser.add_argument("--num-tiles", type=int, default=16)
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--known", action="append", default=[], metavar="LEVEL:PATH=VALUE",
+                        help="a register that must hold VALUE from the first transfer after reset, by its path "
+                             "under the device on LEVEL rtl or netlist")
     args = parser.parse_args()
     started = time.time()
     try:
@@ -45,8 +48,69 @@ def main():
     return 0
 
 
+# Probe of the registers that must be known after reset. It runs beside the
+# testbench as a second root and reads the testbench's own state by name.
+PROBE_HEAD = """module reset_x_known;
+  int known_edge [{count}];
+  int wrong [{count}];
+
+  initial begin
+    for (int index = 0; index < {count}; index++) begin
+      known_edge[index] = -1;
+      wrong[index] = 0;
+    end
+  end
+"""
+
+PROBE_WATCH = """
+  // {label}
+  always @(negedge reset_x_tb.clk) begin
+    if (reset_x_tb.reset_edge > 0 && known_edge[{index}] < 0 && {signal} !== 1'bx && {signal} !== 1'bz)
+      known_edge[{index}] = reset_x_tb.edges;
+    if (reset_x_tb.traffic && {signal} !== 1'b{value}) begin
+      if (wrong[{index}] < 10)
+        $display("RESET X ERROR: at %.3f ns, after edge %0d, {label} is %b, not {value}", $realtime,
+                 reset_x_tb.edges, {signal});
+      wrong[{index}]++;
+    end
+  end
+
+  final begin
+    if (known_edge[{index}] < 0)
+      $display("RESET X FAIL: {label} is never known after rst_n falls");
+    else if (wrong[{index}] == 0)
+      $display("reset x: {label} known after edge %0d (rst_n low from edge %0d), {value} through the traffic",
+               known_edge[{index}], reset_x_tb.reset_edge);
+  end
+"""
+
+
+def known_registers(entries):
+    """Registers to watch by level, as (path, value) pairs"""
+    known = {"rtl": [], "netlist": []}
+    for entry in entries:
+        level, _, rest = entry.partition(":")
+        path, _, value = rest.rpartition("=")
+        if level not in known or not path or value not in ("0", "1"):
+            raise ResetError(f"--known {entry} is not LEVEL:PATH=VALUE with LEVEL rtl or netlist and VALUE 0 or 1")
+        known[level].append((path, value))
+    return known
+
+
+def write_probe(path, scope, registers):
+    with open(path, "w") as probe:
+        probe.write(PROBE_HEAD.format(count=len(registers)))
+        for index, (name, value) in enumerate(registers):
+            # An escaped name ends at a space, so the path keeps it there
+            signal = f"reset_x_tb.{scope}.dut.{name}"
+            label = name.replace("\\", "").replace(" ", "")
+            probe.write(PROBE_WATCH.format(label=label, index=index, signal=signal, value=value))
+        probe.write("\nendmodule\n")
+
+
 def check(args):
     os.makedirs(args.work, exist_ok=True)
+    known = known_registers(args.known)
     rtl = sorted(glob.glob(os.path.join(args.rtl_dir, "*.sv")))
     top_rtl = os.path.join(args.rtl_dir, "cesme_stc.sv")
     if top_rtl not in rtl:
@@ -74,9 +138,15 @@ def check(args):
     runs = 0
     for index, (name, sources, netlist, lead_cycles) in enumerate(levels):
         binary = os.path.join(args.work, f"reset_x_{index}.vvp")
-        run(["iverilog", "-g2012", "-gsupported-assertions", "-o", binary, "-s", "reset_x_tb",
-             f"-Preset_x_tb.NETLIST={netlist}", f"-Preset_x_tb.NUM_TILES={args.num_tiles}", args.testbench]
-            + sources + [cells], os.path.join(args.work, f"reset_x_{index}_iverilog.log"), args.timeout)
+        registers = known["netlist" if netlist else "rtl"]
+        probe = []
+        if registers:
+            probe_path = os.path.join(args.work, f"reset_x_{index}_known.sv")
+            write_probe(probe_path, "gen_netlist" if netlist else "gen_rtl", registers)
+            probe = ["-s", "reset_x_known", probe_path]
+        run(["iverilog", "-g2012", "-gsupported-assertions", "-o", binary, "-s", "reset_x_tb"] + probe[:2]
+            + [f"-Preset_x_tb.NETLIST={netlist}", f"-Preset_x_tb.NUM_TILES={args.num_tiles}", args.testbench]
+            + probe[2:] + sources + [cells], os.path.join(args.work, f"reset_x_{index}_iverilog.log"), args.timeout)
         for lead in lead_cycles:
             for ready in readies:
                 log = os.path.join(args.work, f"reset_x_{index}_lead{lead}_ready{ready}.log")

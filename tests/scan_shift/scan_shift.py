@@ -11,6 +11,10 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from kit_cells import write_cell_models  # noqa: E402
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),
+                                "flow", "checks"))
+from used_spares import SpareListError, read_used_spares  # noqa: E402
+
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
@@ -88,8 +92,10 @@ def describe(terminal):
     return name
 
 
-def trace(module, tile_chains=None, max_chain=1000, spare_pattern=""):
-    """Chains of one level, from each scan_in bit to its scan_out bit"""
+def trace(module, tile_chains=None, max_chain=1000, spare_pattern="", used_spares=(), orders=None):
+    """Chains of one level, from each scan_in bit to its scan_out bit. The
+    flops that an ECO used from the spares join the scan flops, and orders,
+    where given, takes each chain's own flops in shift order."""
     chains = []
     used_flops = set()
     used_tile_ports = set()
@@ -98,6 +104,9 @@ def trace(module, tile_chains=None, max_chain=1000, spare_pattern=""):
         length = 0
         inversions = 0
         tiles = []
+        order = []
+        if orders is not None:
+            orders.append(order)
         while True:
             terminals = module.successors(bit)
             where = f"chain {chain} after {length} flops"
@@ -116,6 +125,7 @@ def trace(module, tile_chains=None, max_chain=1000, spare_pattern=""):
                 if name in used_flops:
                     raise ScanError(f"{module.name}: {where} enters {name} a second time")
                 used_flops.add(name)
+                order.append(name)
                 length += 1
                 inversions += 1
                 bit = module.cells[name]["connections"]["QN"][0]
@@ -143,7 +153,8 @@ def trace(module, tile_chains=None, max_chain=1000, spare_pattern=""):
 
     # every scan flop and every tile chain once, spare flops on none
     scan_flops = {name for name, cell in module.cells.items() if SCAN_FLOP.match(cell["type"])}
-    spares = {name for name in scan_flops if spare_pattern and fnmatch.fnmatch(name, spare_pattern)}
+    spares = {name for name in scan_flops if spare_pattern and fnmatch.fnmatch(name, spare_pattern)
+              and name not in used_spares}
     if spares & used_flops:
         raise ScanError(f"{module.name}: spare flop {sorted(spares & used_flops)[0]} is on a chain")
     scan_flops -= spares
@@ -158,7 +169,43 @@ def trace(module, tile_chains=None, max_chain=1000, spare_pattern=""):
     if spares:
         print(f"{module.name}: {len(spares)} spare flops off the chains, since an unused spare holds no state "
               f"to test: {', '.join(sorted(spares))}")
+    for name in sorted(used_spares):
+        if name in module.cells and SCAN_FLOP.match(module.cells[name]["type"]):
+            if name not in used_flops:
+                raise ScanError(f"{module.name}: used spare flop {name} is on no chain")
+            print(f"{module.name}: used spare flop {name} is a scan flop of the chains")
     return chains, len(scan_flops)
+
+
+def read_chain_list(path):
+    """Own flops of each listed chain in shift order, from lines 'chain N NAME'"""
+    lists = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 3 or words[0] != "chain" or not words[1].isdigit():
+                raise ScanError(f"unparsed line {number} of {path}: {line.strip()[:80]}")
+            lists.setdefault(int(words[1]), []).append(words[2])
+    if not lists:
+        raise ScanError(f"chain list {path} names no chain")
+    return lists
+
+
+def compare_chain_list(module, orders, lists, path):
+    for chain, listed in sorted(lists.items()):
+        if chain >= len(orders):
+            raise ScanError(f"{module.name}: {path} lists chain {chain}, which the netlist does not have")
+        traced = orders[chain]
+        if traced != listed:
+            position = next((index for index, (a, b) in enumerate(zip(traced, listed)) if a != b),
+                            min(len(traced), len(listed)))
+            found = traced[position] if position < len(traced) else "the chain's end"
+            expected = listed[position] if position < len(listed) else "the list's end"
+            raise ScanError(f"{module.name}: chain {chain} holds {len(traced)} own flops, {path} lists {len(listed)}, "
+                            f"first difference at flop {position + 1}: {found} where the list has {expected}")
+        print(f"{module.name}: chain {chain} holds its {len(listed)} own flops in the order of {path}")
 
 
 def check_plain_flops(module, keep_pattern):
@@ -191,6 +238,9 @@ def main():
     parser.add_argument("--max-chain", type=int, default=1000)
     parser.add_argument("--keep-pattern", default="")
     parser.add_argument("--spare-pattern", default="spare_*", help="spare flops, which stay off the chains")
+    parser.add_argument("--used-spares", help="spares that an ECO used, as flow/eco/edit.tcl lists them; "
+                        "their flops must be on the chains")
+    parser.add_argument("--chain-list", help="the top's own chains in shift order, as lines 'chain N NAME'")
     parser.add_argument("--checked-bits", type=int, default=64)
     parser.add_argument("--jobs", type=int, default=1, help="simulation runs side by side")
     parser.add_argument("--timeout", type=int, default=600)
@@ -199,7 +249,7 @@ def main():
     started = time.time()
     try:
         summary = check(args)
-    except (ScanError, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+    except (ScanError, SpareListError, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL: scan shift {label}: {error}")
         return 1
     print(f"PASS: scan shift {label}: {summary}, {time.time() - started:.0f} s")
@@ -208,9 +258,10 @@ def main():
 
 def check(args):
     os.makedirs(args.work, exist_ok=True)
-    for path in (args.netlist, args.tile_netlist, args.tile_model, args.testbench):
+    for path in (args.netlist, args.tile_netlist, args.tile_model, args.testbench, args.chain_list):
         if path and not os.path.isfile(path):
             raise ScanError(f"no file {path}")
+    used_spares = read_used_spares(args.used_spares) if args.used_spares else {}
 
     # netlists to JSON
     netlists = [args.netlist] + ([args.tile_netlist] if args.tile_netlist else [])
@@ -228,7 +279,16 @@ def check(args):
         tile_chains, tile_flops = trace(tile, max_chain=args.max_chain, spare_pattern=args.spare_pattern)
         top = Module(TOP, modules[TOP])
         check_plain_flops(top, args.keep_pattern)
-        chains, top_flops = trace(top, [chain[:2] for chain in tile_chains], args.max_chain, args.spare_pattern)
+        orders = []
+        chains, top_flops = trace(top, [chain[:2] for chain in tile_chains], args.max_chain, args.spare_pattern,
+                                  used_spares, orders)
+        if args.chain_list:
+            compare_chain_list(top, orders, read_chain_list(args.chain_list), args.chain_list)
+        for name in sorted(used_spares):
+            for chain, order in enumerate(orders):
+                if name in order:
+                    print(f"{TOP}: chain {chain} holds used spare flop {name} as flop {order.index(name) + 1} "
+                          f"of {chains[chain][0]}, scan_out {'inverted' if chains[chain][1] else 'true'}")
         level = TOP
         tile_count = sum(1 for cell in top.cells.values() if cell["type"] == TILE)
         flop_count = top_flops + tile_count * tile_flops
