@@ -227,9 +227,12 @@ the ECO's plan.
        top's own chains, with SE on ``scan_en``, SI from a chain flop and its
        output to that flop's old successor. That chain grows by one flop and
        one inversion, as the specification states.
-     - Scan shift check on the ECO's routed netlist (``make check-scan``)
-       through every chain, with the lengthened chain's length and order.
-       Hold at FF on the new scan input link. Open, not yet run.
+     - ``make eco-check-scan`` shifts through all 36 chains of the ECO's
+       routed netlist, with chain 35 at 655 flops and the lock flop its
+       154th, in the order of the ECO's chain list, and
+       ``eco-check-scan-bad`` fails on five bad inputs, among them the lock
+       flop's scan input tied low. Hold at FF is +15.4 ps into the lock
+       flop's SI and +16.3 ps on the link from its QN (run eco-4).
    * - E2
      - The floorplan check wants every spare's inputs on its tie net, its
        outputs open and the cell dont_touch. On the ECO's top it fails on
@@ -240,8 +243,12 @@ the ECO's plan.
        dont_touch again. The check accepts a listed cell with driven inputs
        and holds every other spare to the rules of release 1.2, with the
        25 um rule counted without the used cells.
-     - ``make check-floorplan`` on the ECO's top passes, and fails on a bad
-       input, an unlisted spare with a driven input. Open, not yet run.
+     - ``make eco-check-floorplan`` holds every listed pin to its net and
+       the used spares to dont_touch and the fixed status, and fails on an
+       unlisted spare driven by the lock and four other bad inputs. On the
+       ECO's top it fails on the distance rule counted without the used
+       cells (up to 91.3 um to a free NOR2), which one cell of each type a
+       set cannot keep beside a used set (run eco-4, release notes 1.3).
    * - E3
      - An incremental detailed route on a routed database also moves
        neighbouring wires and clock trunks, so a ceiling on rerouted nets
@@ -254,7 +261,9 @@ the ECO's plan.
        moved nets are counted. The ceiling comes from a trial route with
        margin. The clock tree, link, flat timing and path class checks run
        again on the ECO's top.
-     - The ``nets_rerouted`` goal of the ``[frozen]`` table in the
-       ``cesme_stc_lock`` sign-off configuration. The own clock tree,
-       neighbour link and flat timing checks on the ECO's top with the
-       unchanged tile. Open, not yet run.
+     - The ``nets_rerouted`` goal of the ``cesme_stc_lock`` sign-off
+       configuration (at most 45): 37 nets, the patch's 31 and six held
+       neighbours of the route's rounds. On the ECO's top with the unchanged
+       tile the own clock tree check reads 3.3 ps between adjacent tiles at
+       SS and 4.0 ps at FF, as on top-15, and flat timing, the path classes
+       and the link and pin checks pass (run eco-4).

@@ -434,6 +434,34 @@ packet takes effect for every row after it and for none before it, and the
 cluster holds ``s_axis_tready`` low while it drains and applies the packet.
 The full sequence is in the Cesme-STC interface, under Configuration.
 
+Configuration lock (release 1.3)
+--------------------------------
+
+Release 1.3 adds ``CONFIG_LOCK`` at ``0x42``, data bit 0, reset value 0. The
+system writes its configuration and then ``0x42`` with bit 0 set, as the last
+write of the same packet or in a later one. From then on every configuration
+packet is still accepted with its handshake, but none of its writes is
+applied, so a line store that has lost its row count can no longer rewrite
+the filter. Only reset clears the lock, and a write with bit 0 clear does
+nothing. A packet taken under the lock does not wait for the ring, so the
+next beat can be accepted two edges after the one at which the packet's last
+write would have been sent (specification, Configuration lock). Release 1.2 ignores a write to
+``0x42``. Software for release 1.2 that writes ``0x42`` with bit 0 set locks
+release 1.3.
+
+Release 1.3 is a metal-only change of release 1.2's top. The two releases
+share the masks of the base layers: the same cells in the same places,
+fill, taps and decaps included, and the same tile master. The pins, the
+outline, the abstract (``views/cesme_stc.lef``) and the port list are those
+of release 1.2, so the macro drops into the same place and the same
+integration. The metal and via masks from M1 up differ in the ECO region at
+the west end of the north strip (``runs/eco_lock.rst``). The lock flop is
+stitched into top chain 35, which holds 655 flops in release 1.3 against 654,
+and whose ``scan_out`` is inverted against release 1.2, so the test vectors
+of that chain must be renewed. The top's timing views, netlist, parasitics
+and GDS of release 1.3 come from the ECO's database and are listed in the
+hand-off manifest beside those of release 1.2.
+
 Spare cells
 -----------
 

@@ -338,3 +338,47 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,701.2
      - 11,389 and 46,707 fill
      - :doc:`spares`
+   * - eco-1
+     - cesme_stc (ECO)
+     - configuration lock on top-15's spares, lock flop beside the ring registers; its QN drove 20 fF with 323 ps of slew
+     - -100.2 (final stage)
+     - -789.6
+     - +12.2 at FF (final stage)
+     - not kept
+     - not judged
+     - 1,701.2
+     - 11,389
+     - :doc:`eco_lock`
+   * - eco-2
+     - cesme_stc (ECO)
+     - lock flop beside the send gate; a decode tap loaded address bit 0 over 35 um
+     - -14.0 (final stage)
+     - -55.4
+     - +11.6 at FF (final stage)
+     - not kept
+     - not judged
+     - 1,701.2
+     - 11,389
+     - :doc:`eco_lock`
+   * - eco-3
+     - cesme_stc (ECO)
+     - decode from the ring registers' address bits, 31 nets routed once; early probe passed, sign-off's DRC found three M3.S.6 corner spacing markers
+     - +21.2 (final stage)
+     - 0
+     - +11.5 at FF (final stage)
+     - not kept
+     - 3 (M3.S.6, default draw)
+     - 1,701.2
+     - 11,389
+     - :doc:`eco_lock`
+   * - eco-4
+     - cesme_stc (ECO)
+     - route in three rounds with the router's check, 37 nets rerouted; SIGNOFF PASS of cesme_stc_lock, 83.061 mW
+     - +21.5
+     - 0
+     - +11.9 at FF
+     - not kept
+     - 0 (router check over the region); stock DRC classes only
+     - 1,701.2
+     - 11,389 and 46,707 fill
+     - :doc:`eco_lock`

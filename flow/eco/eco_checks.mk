@@ -315,3 +315,20 @@ eco-power-breakdown-bad: eco-power-rows-tile eco-power-rows-top
 	  || { echo "FAIL: no table of the ECO's own inputs to hold the bad input against, run eco-power-breakdown"; exit 1; }
 	@! grep -qF -- 'own cells sums to' $(ECO_POWER_LOGS)/power_breakdown.log \
 	  || { echo "FAIL: the top's own cells miss sign-off's figure on the ECO's own inputs too"; exit 1; }
+
+# Hand-off files of the ECO's top, with a manifest, and its abstract held
+# to release 1.2's: the pins, outline and obstructions must not change
+ECO_HANDOFF_FLAT = $(addprefix $(ECO_CHECK_DIR)/own/,flat_classes_func_SS.rpt flat_classes_func_FF.rpt \
+  flat_timing_func_SS.rpt flat_timing_func_FF.rpt)
+
+.PHONY: eco-handoff eco-check-lef
+eco-handoff: | $(ECO_CHECK_TARGET)
+	$(call eco_handoff,handoff HANDOFF_FLAT_REPORTS="$(ECO_HANDOFF_FLAT)")
+
+eco-check-lef: $(ECO_HANDOFF_DIR)/cesme_stc.lef
+	@diff <(grep -v '^#' views/cesme_stc.lef) <(grep -v '^#' $<) > $(ECO_CHECK_DIR)/lef_diff.txt \
+	  || { head -20 $(ECO_CHECK_DIR)/lef_diff.txt; echo "eco lef: FAIL (the ECO's abstract differs from release 1.2's)"; exit 1; }
+	@echo "eco lef: PASS (the ECO's abstract equals release 1.2's views/cesme_stc.lef, comment lines aside)"
+
+$(ECO_HANDOFF_DIR)/cesme_stc.lef: | $(ECO_CHECK_TARGET)
+	$(call eco_handoff,$@)
