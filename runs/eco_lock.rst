@@ -146,3 +146,76 @@ its slew limit, so no spare buffer was needed as delay.
    The ECO region of run eco-4 (``make eco-image``): the eleven used spares
    boxed in magenta, the 37 routed nets' wires in colour by layer, other
    wires grey.
+
+Sign-off
+--------
+
+The early probe ran ``signoff run signoff/cesme_stc_lock.toml --only
+frozen,equiv,structure,rtl,gatesim`` on the first database routed with the
+decode of eco-3 (``make eco-probe``). Every check passed. ``frozen`` found
+no cell added, removed, moved or resized and counted 31 nets rerouted.
+``equiv`` proved the ECO netlist against the synthesized patched RTL with
+``scan_en`` and ``test_mode`` at 0, the lock flop matched to
+``config_locked`` although it stores the lock inverted. ``rtl`` and
+``gatesim`` passed on the patched testbench of that time.
+
+::
+
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  equiv        6 of 6 items passed, 40 s
+   PASS  frozen       5 of 5 items passed, 42 s
+   PASS  rtl          6 of 6 items passed, 43 s
+   PASS  gatesim      24 of 24 items passed, 79 s
+
+A run of the layout checks on eco-3 then failed ``routing`` (four corner
+spacing faults) and ``drc`` (``rule/M3.S.6``, three markers), each between a
+new wire and a held one, which led to the route's rounds. On eco-4 the whole
+configuration passes (``signoff run --record``):
+
+::
+
+   PASS  frozen       5 of 5 items passed, 61 s
+   PASS  routing      6 of 6 items passed, 161 s
+   PASS  drc          3 of 3 items passed, 1946 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 92 s
+   figures: power_mw=83.061 setup_slack_ns=0.02152 hold_slack_ns=0.011866 ...
+   SIGNOFF PASS cesme_stc_lock: 31 passed; not applicable: antenna, rebuilt, record
+
+Own checks
+----------
+
+``make eco-own-checks`` ran every own check of the top on eco-4 with the
+tile of run tile-8, into ``build/checks_eco``. All pass, each with its bad
+inputs, but the floorplan and spare check.
+
+=========================  ==========================================================================
+check                      result on eco-4
+=========================  ==========================================================================
+flat timing                setup +10.0 ps func SS, +209.5 ps func FF; hold +18.5 ps SS, +5.5 ps FF
+path classes               16 classes in both modes at SS and FF; the stall distribution class, which
+                           now holds the lock's path, fell from +67.5 to +50.0 ps of setup at SS
+clock tree                 insertion 467.3 ps, skew 44.9 ps, adjacent tiles 3.3 ps at SS; 300.4, 37.7
+                           and 4.0 ps at FF; the lock flop a sink at 441.6 ps (SS)
+SLVT, links, pins          2.27% flat; 1,312 links, longest 1.30 times its channel; 1,312 pins straight
+scan shift                 36 chains, chain 35 at 655 flops with the lock flop 154th, its output
+                           inverted; five bad inputs caught
+four-state reset           the lock known and clear from the fifth edge in the patched RTL, its
+                           synthesis and the ECO's netlist; three bad inputs caught
+views                      0 of 4,490 arcs over 5 ps, late and early views at SS and FF
+power breakdown            tile 4.624 mW, top 9.084 mW, cluster 83.061 mW, each as sign-off gives it
+floorplan and spares       FAIL: the used spares listed and held, but the distance rule missed
+abstract                   equal to release 1.2's ``views/cesme_stc.lef`` in every pin and the rest, the
+                           supply pins listed first (``make eco-check-lef``)
+=========================  ==========================================================================
+
+The floorplan check counts the distance rule without the used cells, as
+the plan asks. It finds registers up to 91.3 um from a free NOR2 (470
+register and type pairs beyond 25 um), 61.0 um from a free NAND3 (246),
+40.0 um from a free NAND2 (112), 39.3 um from a free AOI22 (194) and 33.7 um
+from a free ``SDFHx1`` (52). A set holds one cell of each type but the
+inverter, and neighbouring sets stand about 30 um apart, so any used cell
+leaves the registers beside its set further than 25 um from the next one of
+its type. The patch took the NOR2 of four neighbouring sets, which opens a
+gap of 176 um between free NOR2s. The miss stays listed, and no spare was
+moved or added to hide it.

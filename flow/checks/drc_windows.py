@@ -153,9 +153,18 @@ def main():
         fail("the runs' dies differ")
     if not all(len(layout) > 1 for *_, layout in runs):
         fail("a run's report names no layout input")
-    layouts = {json.dumps(layout, sort_keys=True) for *_, layout in runs}
+    # A whole sign-off run also names the start database of its [frozen]
+    # table, which DRC does not read, so the runs are compared on the
+    # inputs that all of them name
+    common = set.intersection(*(set(layout) for *_, layout in runs))
+    if not any(key.endswith(".gds") for key in common):
+        fail("the runs name no GDS input in common")
+    layouts = {json.dumps({key: layout[key] for key in common}, sort_keys=True) for *_, layout in runs}
     if len(layouts) > 1:
         fail("the runs checked different layouts")
+    for *_, layout in runs:
+        for key in set(layout) - common:
+            del layout[key]
 
     jobs = [(path, xs, ys) for _, _, clips, _ in runs for path in clips]
     with multiprocessing.Pool(args.jobs) as pool:

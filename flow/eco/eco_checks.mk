@@ -23,7 +23,7 @@ ECO_LOCK_FLOP = $(shell awk '$$2 == "lock_flop" {print $$1}' $(ECO_USED_SPARES) 
 
 ECO_SIGNOFF_STEPS := eco-check-own eco-check-own-bad eco-check-flat-classes eco-check-floorplan eco-check-scan \
   eco-check-scan-bad eco-check-reset-x eco-check-reset-x-bad eco-check-handoff-liberty eco-check-handoff-liberty-bad \
-  eco-power-breakdown eco-power-breakdown-bad
+  eco-power-breakdown eco-power-breakdown-bad eco-check-lef eco-check-lef-bad
 
 .PHONY: eco-own-checks $(ECO_SIGNOFF_STEPS)
 
@@ -321,14 +321,22 @@ eco-power-breakdown-bad: eco-power-rows-tile eco-power-rows-top
 ECO_HANDOFF_FLAT = $(addprefix $(ECO_CHECK_DIR)/own/,flat_classes_func_SS.rpt flat_classes_func_FF.rpt \
   flat_timing_func_SS.rpt flat_timing_func_FF.rpt)
 
-.PHONY: eco-handoff eco-check-lef
+.PHONY: eco-handoff eco-check-lef eco-check-lef-bad
 eco-handoff: | $(ECO_CHECK_TARGET)
 	$(call eco_handoff,handoff HANDOFF_FLAT_REPORTS="$(ECO_HANDOFF_FLAT)")
 
-eco-check-lef: $(ECO_HANDOFF_DIR)/cesme_stc.lef
-	@diff <(grep -v '^#' views/cesme_stc.lef) <(grep -v '^#' $<) > $(ECO_CHECK_DIR)/lef_diff.txt \
-	  || { head -20 $(ECO_CHECK_DIR)/lef_diff.txt; echo "eco lef: FAIL (the ECO's abstract differs from release 1.2's)"; exit 1; }
-	@echo "eco lef: PASS (the ECO's abstract equals release 1.2's views/cesme_stc.lef, comment lines aside)"
+eco-check-lef: | $(ECO_CHECK_TARGET)
+	$(call eco_handoff,$(ECO_HANDOFF_DIR)/cesme_stc.lef)
+	$(PYTHON) flow/eco/lef_compare.py views/cesme_stc.lef $(ECO_HANDOFF_DIR)/cesme_stc.lef
 
-$(ECO_HANDOFF_DIR)/cesme_stc.lef: | $(ECO_CHECK_TARGET)
-	$(call eco_handoff,$@)
+# The comparison must fail on the ECO's abstract with one pin moved by a
+# track
+eco-check-lef-bad: eco-check-lef
+	@mkdir -p $(ECO_CHECK_DIR)
+	@$(PYTHON) tests/cases/move_lef_pin.py $(ECO_HANDOFF_DIR)/cesme_stc.lef $(ECO_CHECK_DIR)/moved_pin.lef clk 0.144
+	@if $(PYTHON) flow/eco/lef_compare.py views/cesme_stc.lef $(ECO_CHECK_DIR)/moved_pin.lef > $(ECO_CHECK_DIR)/lef_bad.log; then \
+	  cat $(ECO_CHECK_DIR)/lef_bad.log; echo "FAIL: the abstract comparison passed a moved pin"; exit 1; \
+	fi
+	@grep -q '^FAIL: pin clk differs' $(ECO_CHECK_DIR)/lef_bad.log \
+	  || { cat $(ECO_CHECK_DIR)/lef_bad.log; echo "FAIL: the abstract comparison did not name the moved pin"; exit 1; }
+	@echo "eco lef fails on an abstract with clk moved, as it must"
