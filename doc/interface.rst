@@ -269,4 +269,5 @@ Test
 With ``test_mode`` high the reset synchronizer is bypassed and ``rst_n``
 drives the internal reset directly. With ``scan_en`` high every clock gate is
 open and the chains shift. Chain lengths and their order are given in the
-specification.
+integration notes (Scan). In release 1.3 top chain 35 holds the lock flop,
+one flop more than in release 1.2.
