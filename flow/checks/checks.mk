@@ -48,7 +48,7 @@ define floorplan_bad
 	@if ! grep -q 'floorplan targets $(2): FAIL' $(CHECK_DIR)/bad_$(3).log || ! grep -qF -- '$(5)' $(CHECK_DIR)/bad_$(3).log; then \
 	  tail -5 $(CHECK_DIR)/bad_$(3).log; echo "FAIL: the floorplan check did not name the fault in $(1)"; exit 1; \
 	fi
-	@grep -F -- '$(5)' $(CHECK_DIR)/bad_$(3).log | head -3
+	@grep -m 3 -F -- '$(5)' $(CHECK_DIR)/bad_$(3).log
 	@echo "floorplan check fails on $(1), as it must"
 endef
 
@@ -215,7 +215,7 @@ define own_check_bad
 	if ! grep -qF -- '$(4)' $(2); then \
 	  grep -E '^(FAIL|$(1))' $(2) | head -20; echo "FAIL: $(1) failed on the bad input, but not on the planted fault"; exit 1; \
 	fi; \
-	grep -F -- '$(4)' $(2) | head -3; grep -E '^$(1): FAIL' $(2); \
+	grep -m 3 -F -- '$(4)' $(2); grep -E '^$(1): FAIL' $(2); \
 	echo "$(1) fails on the bad input, as it must"
 endef
 

@@ -94,7 +94,7 @@ define eco_floorplan_bad
 	@if grep -qE -- '$(5)' $(ECO_FLOORPLAN_DIR)/own.log; then \
 	  echo "FAIL: the fault planted in $(1) is reported on the ECO's own inputs too"; exit 1; \
 	fi
-	@grep -E -- '$(5)' $(ECO_FLOORPLAN_DIR)/bad_$(2).log | head -3
+	@grep -m 3 -E -- '$(5)' $(ECO_FLOORPLAN_DIR)/bad_$(2).log
 	@echo "floorplan check fails on $(1), as it must"
 endef
 
