@@ -1,6 +1,122 @@
 Cesme-STC release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the configuration lock (specification, Configuration
+lock): a write to ``CONFIG_LOCK`` at ``0x42`` with bit 0 set makes every
+later configuration packet leave the filter as it is until reset. It is the
+first late functional change of the block, made as a metal-only ECO on the
+routed top of release 1.2 with its spare cells. The base layers, the cells
+and their places, fill, taps and decaps included, the pins, the outline
+and the tile master are those of release 1.2, and ``rtl/``, ``tb/``,
+``model/``, ``tests/cases/`` and the scripts that build release 1.2 are
+unchanged, so ``make`` still rebuilds top-15's database exactly. The change
+lives as patches in ``eco/``, applied to a copy in the build folder, and
+``flow/eco`` turns release 1.2's final top into the ECO's (runs eco-1 to
+eco-4, ``runs/eco_lock.rst``).
+
+The release build is a fresh clone of commit ``ee93435`` with an empty
+build folder, judged by one run of ``make signoff SIGNOFF_FLAGS=--release``,
+which rebuilt release 1.2, applied the ECO and ran ``signoff`` on all three
+configurations and every own check on both tops.
+
+Sign-off
+~~~~~~~~
+
+==============  ==========================================================================
+configuration   verdict of ``signoff run --release`` in ``make signoff``
+==============  ==========================================================================
+stc_tile        SIGNOFF PASS stc_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+cesme_stc       SIGNOFF FAIL cesme_stc: 31 passed; failed: rebuilt; not applicable: frozen, antenna
+cesme_stc_lock  SIGNOFF PASS cesme_stc_lock: 32 passed; not applicable: antenna, rebuilt
+==============  ==========================================================================
+
+The tile rebuilt byte for byte as tile-8. The top's rebuild (run top-15r)
+holds top-15's cells in the same places, but its repair stage routed 708
+nets otherwise, so the committed views of top-15 differ from the rebuild's
+in 33 entries of the SS view (0.51 ps on ``s_axis_tvalid``'s setup arc,
+beside sign-off's 0.5 ps) and ``cesme_stc`` fails ``rebuilt``. Its other 31
+checks pass: setup +22.0 ps, hold +12.1 ps, 83.054 mW. The ECO of the
+release build (run eco-5) starts from top-15r. It used the same eleven
+spares and routed the same 37 nets as eco-4, and ``cesme_stc_lock`` passes
+every check under the release bars, its ``frozen`` table and goals
+included: no cell added, removed, moved or resized, 37 nets rerouted (at
+most 45), setup +21.4 ps, hold +11.8 ps, IR drop 1.05% and 83.062 mW (at
+most 83.2 mW). Its record check passed against eco-4's figures.
+
+``make signoff`` listed four steps as failed: ``signoff-top`` (its
+``rebuilt`` check, above), ``eco-check-own``, ``eco-check-floorplan`` and
+``own-checks-bad``. ``eco-check-own`` and ``eco-check-floorplan`` fail on
+the spare distance rule alone (below). In
+``own-checks-bad`` every bad input was caught, and the step then died with
+exit 141 in ``check-pins-bad``, where ``grep | head`` took SIGPIPE under
+make's pipefail; the recipes take ``grep -m`` since commit ``c44c3e5``.
+Every other step passed in that run: the own checks of both tops with their
+bad inputs, the flat path classes, the floorplan checks, scan shift through
+all 36 chains of each top (chain 35 at 655 flops on the ECO), the
+four-state reset with the lock known after reset, the views against each
+top's own timing, the power breakdowns against sign-off's figures and the
+slew guard. After the run, ``signoff run --record`` ran on each
+configuration with the checks that give the recorded figures (bench, size,
+routing, power, slack, exceptions, levels), not whole.
+
+ECO
+~~~
+
+- Eleven spares of four sets at the west end of the north strip: the lock
+  flop (``SDFHx1``, which stores the lock inverted) and ten gates, mapped by
+  query from the resynthesized patch's cones (``runs/eco_lock.rst`` has the
+  map). No cell is added, removed, moved or resized.
+- The lock flop joins the free clock leaf nearest to it and is stitched into
+  top chain 35 ahead of its nearest flop, so that chain holds 655 flops and
+  its scan output is inverted against release 1.2 (review finding E1).
+- The changed nets are routed alone, every other net held as a special net
+  in a scratch session, and spliced back into the edited DEF. The router does
+  not keep corner spacing to special wires, so the route runs in rounds with
+  the router's own check over the region, which added six held neighbours:
+  37 nets rerouted, two of them clock nets of the north strip (finding E3).
+- The ECO writes its used-spare list and sets dont_touch and the fixed
+  status again. The floorplan, scan, clock tree and power checks read the
+  list (finding E2).
+- Setup +21.5 ps at SS and hold +11.9 ps at FF on the extracted wires of
+  the ECO, against +21.7 and +12.1 ps on top-15. The patch's own paths meet
+  hold at FF by 15.4 ps, so no spare went in as delay. Workload power
+  83.061 mW at TT, against the goal of 83.2 mW.
+
+Left open in 1.3
+~~~~~~~~~~~~~~~~
+
+- The spare distance rule counted without the used cells fails on the
+  ECO's top: registers lie up to 91.3 um from a free NOR2 (470 beyond
+  25 um), 61.0 um from a free NAND3, 40.0 um from a free NAND2, 39.3 um from
+  a free AOI22 and 33.7 um from a free ``SDFHx1``. Every set holds one cell
+  of each type but the inverter, and the sets stand about 30 um apart, so a
+  register beside a used set is always further than 25 um from the next
+  cell of that type. The patch took the NOR2 of four neighbouring sets. The
+  floorplan check reports this on the ECO's top, so ``eco-check-own`` and
+  ``eco-check-floorplan`` are the two steps that ``make signoff`` lists as
+  failed. A later release needs two cells of each used type in a set, or
+  denser sets near the parser, to keep the rule after a change.
+- Sign-off's DRC checked 640 of the 720 windows of eco-4's layout, in the
+  default draw of its sign-off and 12 seeds of ``make drc-seeds``, with no
+  marker outside the stock classes (``runs/drc_windows_eco.txt``). The eight
+  seeds planned for the last 80 windows did not run in time, and eco-5's
+  layout, which differs from eco-4's in the 708 nets of the repair stage,
+  was checked by its default draw alone.
+- ``make`` does not rebuild top-15 byte for byte: the repair stage of the
+  rebuild routed 708 nets otherwise (12,440 nets rerouted and 503 clock nets
+  kept, against 12,423 and 500 in top-15), for a reason not found. The
+  committed top views are top-15's, so ``cesme_stc`` fails ``rebuilt`` on
+  the rebuild.
+- The ECO's final stage stops on a patch path under 5 ps of hold at FF or a
+  slew miss, but inserts no spare delay itself; none was needed (+15.3 ps
+  on eco-5).
+- The items left open in 1.2 stay open, but for the metal-only ECO, which
+  this release makes.
+
+
 Release 1.2
 -----------
 

@@ -219,3 +219,26 @@ leaves the registers beside its set further than 25 um from the next one of
 its type. The patch took the NOR2 of four neighbouring sets, which opens a
 gap of 176 um between free NOR2s. The miss stays listed, and no spare was
 moved or added to hide it.
+
+Release build
+-------------
+
+The release build (one ``make signoff SIGNOFF_FLAGS=--release`` from a
+fresh clone of commit ``ee93435`` with an empty build folder) rebuilt the
+tile byte for byte as tile-8. Its top (run top-15r) has top-15's cells in
+the same places, but the repair stage routed 708 nets otherwise, so the ECO
+there (run eco-5) starts from another routing. It took the same eleven
+spares, and its route's rounds added the same six neighbours, 37 nets in
+all. ``cesme_stc_lock`` gave SIGNOFF PASS under the release bars, 32 checks
+passed, with setup +21.4 ps, hold +11.8 ps, 83.062 mW and 37 nets rerouted,
+and the patch's worst hold at FF was +15.3 ps.
+
+DRC windows
+-----------
+
+Sign-off's DRC ran on eco-4's GDS in the default draw of its sign-off and
+twelve seeds that ``make drc-seeds`` planned, the first six for the windows
+of the ECO region. They checked 640 of the 720 windows, with no marker
+outside the stock classes (``runs/drc_windows_eco.txt``). Eight planned
+seeds for the last 80 windows did not run in time. eco-5's GDS was checked
+by the default draw of its release sign-off alone.

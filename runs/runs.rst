@@ -382,3 +382,25 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,701.2
      - 11,389 and 46,707 fill
      - :doc:`eco_lock`
+   * - top-15r
+     - cesme_stc
+     - release 1.3 build's rebuild of top-15 from a fresh clone of ``ee93435``: the same cells in the same places, the repair stage's routes of 708 nets otherwise; views of top-15 fail ``rebuilt``
+     - +22.0
+     - 0
+     - +12.1 at FF
+     - 0
+     - 0 (router); stock DRC classes only (default draw)
+     - 1,701.2
+     - 11,389 and 46,707 fill
+     - :doc:`eco_lock`
+   * - eco-5
+     - cesme_stc (ECO)
+     - release build of 1.3, the ECO on top-15r: the same spares and 37 nets as eco-4; SIGNOFF PASS of cesme_stc_lock under the release bars, 83.062 mW
+     - +21.4
+     - 0
+     - +11.8 at FF
+     - not kept
+     - 0 (router check over the region); stock DRC classes only (default draw)
+     - 1,701.2
+     - 11,389 and 46,707 fill
+     - :doc:`eco_lock`

@@ -10,19 +10,58 @@ hardened once and placed 16 times under the top level (`cesme_stc`).
 
 ![Routed top level: 16 tiles in two rows, the north strip with the ingress and parser, the south strip with the output stage](runs/cesme_stc_route.png)
 
-Release 1.2 (`doc/release_notes.rst`) adds spare cells to both levels, so
-that a later functional change can be made in the metal layers alone, and
-closes two flow items of release 1.1: threshold recovery's slack log and
-slew guard, and the repair stage's hold correlation. Both levels give
-**SIGNOFF PASS** under the release bars from the installed `signoff`
-command: the tile (run tile-8) and the top with the 16 tile views at full
-size (run top-15), which holds release 1.1's power goal: the cluster draws
-83.054 mW on the workload at TT, at most 83.2 mW. The flat cluster,
-with the tile netlist in all 16 tiles, meets every target that `signoff`
-does not measure, on the same databases. Sign-off's DRC has checked all 720 windows of the new top, with no marker outside the stock classes. What is still open
-is listed under Open items.
+Release 1.3 (`doc/release_notes.rst`) adds a configuration lock: a write
+to `CONFIG_LOCK` at `0x42` with bit 0 set keeps every later configuration
+packet from changing the filter until reset. It is made as a metal-only ECO
+on the routed top of release 1.2 with its spare cells, so the two releases
+share the base layer masks, the pins, the outline and the tile master. The
+RTL change, the model and the testbench are patches in `eco/`, applied to a
+copy in the build folder, and `flow/eco` turns release 1.2's final top into
+the ECO's. The release build, one run of `make signoff SIGNOFF_FLAGS=--release` from
+a fresh clone of commit `ee93435` with an empty build folder, rebuilt
+release 1.2, applied the ECO (run eco-5) and gave **SIGNOFF PASS** for
+`cesme_stc_lock` under the release bars, with no cell added, removed, moved
+or resized, 37 nets rerouted and 83.062 mW, and for `stc_tile`.
+`cesme_stc` failed its `rebuilt` check alone: the top's repair stage did not
+repeat top-15's routing on 708 nets (cells and places equal), so its
+committed views no longer match the rebuild. Every own check passed on both
+tops but the spare distance rule on the ECO's top and one bad-input recipe
+that died of SIGPIPE (fixed after the run). What is open is listed under
+Open items.
 
-## Targets and results
+Release 1.2 added the spare cells to both levels, and its tile (run tile-8)
+and top (run top-15) stay signed off as they were: both give **SIGNOFF
+PASS** under the release bars, and the cluster draws 83.054 mW on the
+workload at TT, at most 83.2 mW.
+
+## Release 1.3: configuration lock ECO
+
+Figures are from run eco-4 (`runs/eco_lock.rst`), the ECO on top-15, with
+the sign-off figures of `signoff run --record` on its database in
+`runs/signoff.csv`. The release build's ECO (run eco-5, on the rebuilt top-15r) used the same
+spares and routed the same 37 nets: setup +21.4 ps, hold +11.8 ps,
+83.062 mW.
+
+| target | limit | measured | check |
+|---|---|---|---|
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0 and 0; base layers, pins, pin order, outline and ports as in release 1.2 | sign-off `frozen` and `goals` |
+| spares used | from the sets near the parser | 11 of 224: the lock flop and ten gates of sets 011 to 014 | `build/eco/used_spares.txt`, `runs/eco_lock.rst` |
+| nets rerouted | at most 45 (trial route 37 with margin) | 37: the patch's 31 and six held neighbours, two of them clock nets | sign-off `frozen` |
+| setup | slack >= 0 in every mode and corner | +21.5 ps (func SS) | sign-off |
+| hold | slack >= 0 in every mode and corner | +11.9 ps at FF; the patch's own paths +15.4 ps | sign-off, `flow/eco/final.tcl` |
+| power, workload at TT | at most 83.2 mW | 83.061 mW (9.084 mW in the top) | sign-off, `make eco-power-breakdown` |
+| static IR drop | 2% at the top | 1.05% | sign-off |
+| flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.0 ps func SS, hold +5.5 ps FF | `make eco-check-own` |
+| clock tree | 595 ps, 100 ps, 15 ps | insertion 467.3 ps, skew 44.9 ps, adjacent tiles 3.3 ps at SS (4.0 ps at FF), the lock flop a sink | `make eco-check-own` |
+| SLVT share, links, pins | as release 1.2 | 2.27% flat; 1,312 links in their channels; 1,312 pins straight across | `make eco-check-own` |
+| scan chains | every chain shifts | 36 chains; chain 35 holds 655 flops with the lock flop, its `scan_out` inverted against 1.2 | `make eco-check-scan` |
+| four-state reset | every register known after reset | the lock known and clear from the fifth edge, in the patched RTL, its synthesis and the ECO's netlist | `make eco-check-reset-x` |
+| views against the ECO's own timing | within 5 ps | 0 of 4,490 arcs over 5 ps, late and early, SS and FF | `make eco-check-handoff-liberty` |
+| spare distance after the ECO | every register within 25 um of a free spare of every type | **missed**: up to 91.3 um to a free NOR2 (470 register and type pairs beyond 25 um) | `make eco-check-floorplan` |
+| testbench, mutants, faults | every run passes, 26 of 30 and 14 of 20, the planted lock fault caught | 12 runs pass; mutants 29 of 30 and 20 of 20; `lock_ignored` caught | sign-off on the patched RTL |
+| DRC windows of the ECO's top | every window checked once | **640 of 720** windows of eco-4's layout by 13 runs (the default draw and 12 seeds of `make drc-seeds`), no marker outside the stock classes; eco-5's layout by its default draw only (`runs/drc_windows_eco.txt`) | sign-off DRC with `--seed` |
+
+## Targets and results of release 1.2
 
 Figures are from runs tile-8 and top-15, the release build: a fresh clone
 of commit `0660c42` built from an empty build folder, brought up to commit
@@ -89,8 +128,9 @@ with pytest, and the ASAP7 platform under `$FLOW_HOME`.
   `.ci/run` installs what it needs and calls it.
 - `make` builds both levels to GDS and the tile's views. Stages save a
   database each and rerun only when the content of their inputs changes.
-- `make signoff` rebuilds every level, runs `signoff` on each and every own
-  check (flat timing and timing by path class, clock insertion and skew,
+- `make signoff` rebuilds every level and the ECO, runs `signoff` on
+  `stc_tile`, `cesme_stc` and `cesme_stc_lock` and every own check on both
+  tops (flat timing and timing by path class, clock insertion and skew,
   SLVT share, neighbour links, pin alignment, floorplan targets, scan shift,
   four-state reset, late and early Liberty views against each level's own
   timing, the power breakdown against sign-off's figure), and lists every
@@ -114,6 +154,12 @@ with pytest, and the ASAP7 platform under `$FLOW_HOME`.
   stop the recovery.
 - `make tile-image top-image` draws the routed tile and the placed and
   routed top, and each level with its spare sets marked, as in `runs/`.
+- `make eco-build` applies the patches in `eco/` to a copy in
+  `build/eco/src`, synthesizes it, and makes release 1.2's final top into
+  the ECO's database, netlist, parasitics, GDS and picture in `build/eco`.
+  `make signoff-lock` runs `signoff` on `signoff/cesme_stc_lock.toml`, and
+  `make eco-own-checks` runs every own check on the ECO's top with the
+  unchanged tile, into `build/checks_eco`.
 
 `build/` is where every stage writes. It is not part of the repository.
 
@@ -146,7 +192,7 @@ For the first three, the only trace is in `m_axis_tdata` while
 - `doc/interface.rst`: ports, registers and behaviour at the ports.
 - `doc/integration.rst`: notes for placing the cluster in a chip, with the
   measured figures that the neighbours need.
-- `doc/release_notes.rst`: what releases 1.2, 1.1 and 1.0.1 hold and what they leave open.
+- `doc/release_notes.rst`: what releases 1.3, 1.2, 1.1 and 1.0.1 hold and what they leave open.
 - `doc/design_review.rst`: findings of the plan's review and their tests.
 - `doc/pin_plan.rst` and `doc/pin_plan.csv`: the tile pin plan, generated by
   `flow/tile/pin_plan_doc.py` and `flow/handoff/pin_plan_table.py`.
@@ -156,8 +202,35 @@ For the first three, the only trace is in `m_axis_tdata` while
 
 ## Open items
 
-- No functional change has been made with the spare cells, so no
-  metal-only ECO has been routed or signed off with them.
+- After the ECO the spare distance rule, counted without the used cells,
+  fails near the parser: a register lies up to 91.3 um from a free NOR2,
+  61.0 um from a free NAND3, 40.0 um from a free NAND2, 39.3 um from a free
+  AOI22 and 33.7 um from a free `SDFHx1`. A set holds one cell of each type
+  but the inverter and the sets stand about 30 um apart, so a register
+  beside a used set is further than 25 um from the next cell of that type,
+  and the patch took the NOR2 of four neighbouring sets. `make signoff`
+  lists `eco-check-own` and `eco-check-floorplan` as failed for this alone.
+- Sign-off's DRC has checked 640 of the 720 windows of eco-4's layout
+  (`runs/drc_windows_eco.txt`), and of the release build's eco-5 only the
+  144 of its default draw. Twelve seed runs took about 125 CPU minutes
+  each beside the release build, and the eight planned seeds left for the
+  last 80 windows did not run in time.
+- `make` does not rebuild top-15 byte for byte: the repair stage's routes
+  of the rebuild (top-15r) differ from top-15's on 708 nets, with the same
+  cells in the same places (its log counts 12,440 nets rerouted and 503
+  clock nets kept, against 12,423 and 500). The committed top views are
+  top-15's, so `cesme_stc`'s `rebuilt` check fails on the rebuild (33
+  entries of the SS view differ, such as 0.51 ps on `s_axis_tvalid`'s setup
+  arc, beside sign-off's 0.5 ps, and port capacitances by up to 1.4%), and the ECO of
+  the release build starts from top-15r. The cause in the stage was not
+  found.
+- In the release run `own-checks-bad` failed with exit 141 in
+  `check-pins-bad`, after the pin check had failed on its bad input as it
+  must: `grep | head` died of SIGPIPE under make's pipefail. The recipes take
+  `grep -m` since commit `c44c3e5`; the step was not rerun whole.
+- The final ECO stage stops on a patch path under 5 ps of hold at FF or a
+  slew miss, but does not insert spare delay cells itself. None was needed
+  (+15.3 ps on eco-5).
 - The top's strip match still runs on the global route's estimate. On the
   repair stage's routed clock the strip groups read -8.6 to +22.1 ps short
   of their target at SS, and the flat skew is 44.9 ps at SS.
