@@ -10,10 +10,10 @@ cesme_stc,hold_slack_ns,0.012138
 cesme_stc,max_delays_ns,0.445
 cesme_stc,period_ns,0.889
 cesme_stc,power_mw,83.0538
-cesme_stc,setup_slack_ns,0.022494
+cesme_stc,setup_slack_ns,0.021955
 cesme_stc,synth_cells,6116
 cesme_stc,timed_endpoints,15339
-cesme_stc,wire_length_um,98569.7
+cesme_stc,wire_length_um,98578.9
 cesme_stc_lock,bench_beats_per_cycle,0.9956
 cesme_stc_lock,bench_cycles,4114
 cesme_stc_lock,cell_area_um2,1701.17
@@ -21,14 +21,14 @@ cesme_stc_lock,core_area_um2,68683.9
 cesme_stc_lock,die_area_um2,70369.8
 cesme_stc_lock,excepted_endpoints,5
 cesme_stc_lock,exceptions,7
-cesme_stc_lock,hold_slack_ns,0.011866
+cesme_stc_lock,hold_slack_ns,0.011833
 cesme_stc_lock,max_delays_ns,0.445
 cesme_stc_lock,period_ns,0.889
-cesme_stc_lock,power_mw,83.0615
-cesme_stc_lock,setup_slack_ns,0.02152
+cesme_stc_lock,power_mw,83.0616
+cesme_stc_lock,setup_slack_ns,0.02139
 cesme_stc_lock,synth_cells,6141
 cesme_stc_lock,timed_endpoints,15343
-cesme_stc_lock,wire_length_um,98985.8
+cesme_stc_lock,wire_length_um,98996.5
 stc_tile,bench_beats_per_cycle,0.9956
 stc_tile,bench_cycles,4114
 stc_tile,cell_area_um2,1881.55
