@@ -69,7 +69,9 @@ of commit `0660c42` built from an empty build folder, brought up to commit
 top's repair stage ran, then to commit `eb68e7f` (committed views, pictures
 and documents only, so no stage ran again), and judged there by `make
 signoff SIGNOFF_FLAGS=--release`. Sign-off figures are from
-`runs/signoff.csv`, written by `signoff run --record` on that build, and
+`runs/signoff.csv` as `signoff run --record` wrote them on that build
+(the file now holds the release 1.3 build's, where top-15r reads +22.0 ps
+of setup and the same power), and
 cluster figures from the own checks on the same databases. Slack is at SS
 with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 
