@@ -99,10 +99,10 @@ Left open in 1.3
   ``eco-check-floorplan`` are the two steps that ``make signoff`` lists as
   failed. A later release needs two cells of each used type in a set, or
   denser sets near the parser, to keep the rule after a change.
-- Sign-off's DRC checked 640 of the 720 windows of eco-4's layout, in the
-  default draw of its sign-off and 12 seeds of ``make drc-seeds``, with no
-  marker outside the stock classes (``runs/drc_windows_eco.txt``). The eight
-  seeds planned for the last 80 windows did not run in time, and eco-5's
+- Sign-off's DRC checked 674 of the 720 windows of eco-4's layout, in the
+  default draw of its sign-off and 14 seeds of ``make drc-seeds``, with no
+  marker outside the stock classes (``runs/drc_windows_eco.txt``). The seven
+  seeds planned for the last 46 windows did not run in time, and eco-5's
   layout, which differs from eco-4's in the 708 nets of the repair stage,
   was checked by its default draw alone.
 - ``make`` does not rebuild top-15 byte for byte: the repair stage of the

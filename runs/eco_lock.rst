@@ -237,8 +237,8 @@ DRC windows
 -----------
 
 Sign-off's DRC ran on eco-4's GDS in the default draw of its sign-off and
-twelve seeds that ``make drc-seeds`` planned, the first six for the windows
-of the ECO region. They checked 640 of the 720 windows, with no marker
-outside the stock classes (``runs/drc_windows_eco.txt``). Eight planned
-seeds for the last 80 windows did not run in time. eco-5's GDS was checked
+fourteen seeds that ``make drc-seeds`` planned, the first six for the windows
+of the ECO region. They checked 674 of the 720 windows, with no marker
+outside the stock classes (``runs/drc_windows_eco.txt``). Seven planned
+seeds for the last 46 windows did not run in time. eco-5's GDS was checked
 by the default draw of its release sign-off alone.

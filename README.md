@@ -59,7 +59,7 @@ spares and routed the same 37 nets: setup +21.4 ps, hold +11.8 ps,
 | views against the ECO's own timing | within 5 ps | 0 of 4,490 arcs over 5 ps, late and early, SS and FF | `make eco-check-handoff-liberty` |
 | spare distance after the ECO | every register within 25 um of a free spare of every type | **missed**: up to 91.3 um to a free NOR2 (470 register and type pairs beyond 25 um) | `make eco-check-floorplan` |
 | testbench, mutants, faults | every run passes, 26 of 30 and 14 of 20, the planted lock fault caught | 12 runs pass; mutants 29 of 30 and 20 of 20; `lock_ignored` caught | sign-off on the patched RTL |
-| DRC windows of the ECO's top | every window checked once | **640 of 720** windows of eco-4's layout by 13 runs (the default draw and 12 seeds of `make drc-seeds`), no marker outside the stock classes; eco-5's layout by its default draw only (`runs/drc_windows_eco.txt`) | sign-off DRC with `--seed` |
+| DRC windows of the ECO's top | every window checked once | **674 of 720** windows of eco-4's layout by 15 runs (the default draw and 14 seeds of `make drc-seeds`), no marker outside the stock classes; eco-5's layout by its default draw only (`runs/drc_windows_eco.txt`) | sign-off DRC with `--seed` |
 
 ## Targets and results of release 1.2
 
@@ -212,11 +212,11 @@ For the first three, the only trace is in `m_axis_tdata` while
   beside a used set is further than 25 um from the next cell of that type,
   and the patch took the NOR2 of four neighbouring sets. `make signoff`
   lists `eco-check-own` and `eco-check-floorplan` as failed for this alone.
-- Sign-off's DRC has checked 640 of the 720 windows of eco-4's layout
+- Sign-off's DRC has checked 674 of the 720 windows of eco-4's layout
   (`runs/drc_windows_eco.txt`), and of the release build's eco-5 only the
-  144 of its default draw. Twelve seed runs took about 125 CPU minutes
-  each beside the release build, and the eight planned seeds left for the
-  last 80 windows did not run in time.
+  144 of its default draw. Fourteen seed runs took about 125 CPU minutes
+  each beside the release build, and the seven planned seeds left for the
+  last 46 windows did not run in time.
 - `make` does not rebuild top-15 byte for byte: the repair stage's routes
   of the rebuild (top-15r) differ from top-15's on 708 nets, with the same
   cells in the same places (its log counts 12,440 nets rerouted and 503
