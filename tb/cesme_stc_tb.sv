@@ -985,7 +985,7 @@ module cesme_stc_tb;
     apply_reset(4, 0.3, 0.6, 0, 1, 0);
     finish_segment();
     quiet(20);
-    report("reset from a random start at the minimum length of 4 edges, identity and W = 512 after it");
+    report("reset of 4 edges from a random start, identity and W = 512 after it");
     report("s_axis_tvalid high from the instant rst_n rises");
 
     repeat (20) step();
@@ -1029,7 +1029,7 @@ module cesme_stc_tb;
     end
     report("reset in mid-traffic at ten points: in a packet, mid-row, at a row boundary, in the tail, in a stall, during a drain");
     report("R12 rst_n falling at eight points within a cycle during traffic");
-    report("reset at the minimum length of 4 edges in mid-traffic");
+    report("resets of 4 to 8 edges in mid-traffic, the minimum of 5 among them");
 
     ready_mode = READY_HIGH;
     while (rows_in < 5) begin
@@ -1047,7 +1047,7 @@ module cesme_stc_tb;
     ready_mode = READY_HIGH;
     finish_segment();
     quiet(20);
-    report("R1 reset at the minimum length with m_axis_tready low after non-identity coefficients");
+    report("R1 reset of 4 edges with m_axis_tready low after non-identity coefficients");
     report("R11 every tile resets in lockstep");
     report($sformatf("S3 reset port timing at all %0d resets", resets_seen));
   endtask
