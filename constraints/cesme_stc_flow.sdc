@@ -31,7 +31,7 @@ set_input_delay {*}$outside -max 355 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 355 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-# scan_en and test_mode only change between modes and in shift at 10 ns,
-# where the shift constraints judge their setup. Here their nets need only
-# electrical repair and hold.
+# test_mode only changes between modes, and scan_en only between the load
+# and capture cycles of shift at 10 ns, where the shift constraints time its
+# setup. Here their nets need only electrical repair and hold.
 set_false_path -setup -from [get_ports {scan_en test_mode}]

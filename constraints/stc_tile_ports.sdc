@@ -50,9 +50,10 @@ set_input_delay {*}$outside -max 50 $straps
 set_input_delay {*}$outside -min 0 $straps
 
 # Test ports
-# scan_en and test_mode are held by case analysis in func, and the chains are
-# read only in shift at 10 ns. The top gets a short share, and the tile keeps
-# the rest of the cycle for the enable trees and the chain ends.
+# test_mode is held by case analysis in both modes and scan_en in func. The
+# chains and scan_en are timed in shift at 10 ns, where the top gets a short
+# share of the cycle and the tile keeps the rest for the chain ends and the
+# enable trees. The shift constraints add the tester's budget to scan_en's.
 set test_share 200
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $test_share $test_inputs

@@ -90,6 +90,15 @@ input_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 against = "mean"
 
+# scan_en is timed in shift only, from the tester's 2,000 ps at the top's pin
+# and the top's share of 200 ps
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.200]
+driver = "BUFx2_ASAP7_75t_L"
+against = "mean"
+
 [[timing.port]]
 name = "scan_out*"
 output_ns = [-0.017, 0.200]

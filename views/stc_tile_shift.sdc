@@ -389,7 +389,7 @@ set_input_delay 662.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pi
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {reset_in}]
 set_input_delay 662.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {reset_in}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {scan_en}]
-set_input_delay 200.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {scan_en}]
+set_input_delay 2200.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 200.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coefficient_bank.write_data[8]_reg/CLK}] [get_ports {scan_in[1]}]
@@ -1019,7 +1019,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {res_ft_in[0]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[1]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
-set_case_analysis 1 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500

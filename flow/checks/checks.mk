@@ -183,11 +183,11 @@ FLAT_CORNERS := SS FF
 
 .PHONY: own-checks own-checks-bad own-floorplan check-flat-timing check-clock-tree check-slvt check-links \
   check-pins check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-links-bad check-pins-bad \
-  check-flat-classes check-flat-classes-bad flat-class-table
+  check-flat-classes check-flat-classes-bad flat-class-table check-scan-enable check-scan-enable-bad
 
-own-checks: own-floorplan check-flat-timing check-clock-tree check-slvt check-links check-pins
+own-checks: own-floorplan check-flat-timing check-scan-enable check-clock-tree check-slvt check-links check-pins
 
-own-checks-bad: check-flat-timing-bad check-flat-classes-bad check-clock-tree-bad check-slvt-bad check-links-bad check-pins-bad
+own-checks-bad: check-flat-timing-bad check-flat-classes-bad check-scan-enable-bad check-clock-tree-bad check-slvt-bad check-links-bad check-pins-bad
 
 # Check run: label, log, command. The check's own lines are shown, and a
 # check that stops before its verdict (crash, time-out, missing input) fails.
@@ -313,6 +313,30 @@ check-flat-classes-bad: $(FLAT_LIBS_FF) $(TILE_CHECK_SPEF_FF) $(TOP_CHECK_SPEF_F
 	  FLAT_REPORT=$(OWN_DIR)/flat_classes_bad.rpt $(STA_RUN) flow/checks/flat_classes.tcl,class seventeenth tile matches no setup)
 	@grep -E '^FAIL: class neighbour links: worst hold -' $(OWN_LOGS)/flat_classes_bad.log \
 	  || { echo "FAIL: flat classes passed the neighbour links' hold with 1 ns of uncertainty"; exit 1; }
+
+# scan_en timing at every scan enable pin in shift, in the tile alone and in
+# the flat cluster, one corner per session
+SCAN_ENABLE_LEVELS := tile flat
+SCAN_ENABLE_SDC_tile := constraints/$(TILE)_shift.sdc
+SCAN_ENABLE_SDC_flat := constraints/cesme_stc_shift.sdc
+
+check-scan-enable: $(foreach level,$(SCAN_ENABLE_LEVELS),$(foreach corner,$(FLAT_CORNERS),check-scan-enable-$(level)-$(corner)))
+
+define scan_enable_rule
+.PHONY: check-scan-enable-$(1)-$(2)
+check-scan-enable-$(1)-$(2): $$(FLAT_LIBS_$(2)) $$(TILE_CHECK_SPEF_$(2)) $$(if $$(filter flat,$(1)),$$(TOP_CHECK_SPEF_$(2)))
+	$$(call own_check,scan enable $(1) shift $(2),$$(OWN_LOGS)/scan_enable_$(1)_$(2).log,\
+	  $$(call flat_env,$(2),$$(TOP_CHECK_SPEF_$(2)),$$(SCAN_ENABLE_SDC_$(1)),$$(FLAT_CLOCKS)) SCAN_ENABLE_LEVEL=$(1) \
+	  FLAT_MODE=shift FLAT_REPORT=$$(OWN_DIR)/scan_enable_$(1)_$(2).rpt $$(STA_RUN) flow/checks/scan_enable.tcl)
+endef
+$(foreach level,$(SCAN_ENABLE_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call scan_enable_rule,$(level),$(corner)))))
+
+# The scan enable check must fail on shift constraints that hold scan_en at 1
+check-scan-enable-bad: $(FLAT_LIBS_FF) $(TILE_CHECK_SPEF_FF)
+	$(call own_check_bad,scan enable tile shift FF,$(OWN_LOGS)/scan_enable_bad.log,\
+	  $(call flat_env,FF,$(TOP_CHECK_SPEF_FF),tests/cases/stc_tile_shift_scan_en_held.sdc,$(FLAT_CLOCKS)) \
+	  SCAN_ENABLE_LEVEL=tile FLAT_MODE=shift FLAT_REPORT=$(OWN_DIR)/scan_enable_bad.rpt \
+	  $(STA_RUN) flow/checks/scan_enable.tcl,enable pins are not timed)
 
 # Class table of the four sessions for runs/. FLAT_CLASS_RUN names the run
 # that made the databases, for the table's run line.

@@ -23,13 +23,8 @@ foreach warning $sdc_warnings {
 puts "check constraints: $::env(CHECK_SDC) read with [llength $sdc_warnings] warnings"
 
 # Timing setup
-# In shift, scan_en holds SE of every clock gate at 1, and OpenSTA then passes
-# no clock edge through the ICG cell, so endpoints are judged in func and in
-# the flow's own constraints only.
-set setup_checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
-if {$::env(CHECK_ENDPOINTS)} {
-  lappend setup_checks -unconstrained_endpoints -no_clock
-}
+set setup_checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks \
+  -unconstrained_endpoints -no_clock}
 sta::redirect_string_begin
 check_setup -verbose {*}$setup_checks
 set setup_text [sta::redirect_string_end]

@@ -280,15 +280,12 @@ TILE_CORNER_tt := TT
 TILE_CORNER_ff := FF
 
 # Landing check through global placement
-# Shift is checked without its endpoints, which OpenSTA leaves unclocked
-# behind clock gates whose SE is held high.
 CI_TILE_MODES := func shift flow
 CI_TILE_SDC_DIR ?= constraints
 ci-tile: $(TILE_DIR)/4_1_global_place.odb
 	@for mode in $(CI_TILE_MODES); do \
 	  echo "ci-tile: $$mode"; \
 	  CHECK_DB=$< CHECK_SDC=$(CI_TILE_SDC_DIR)/stc_tile_$$mode.sdc CHECK_MODE=$$mode \
-	    CHECK_ENDPOINTS=$$([ $$mode = shift ] && echo 0 || echo 1) \
 	    $(OPENROAD_RUN) flow/common/ci_checks.tcl > $(TILE_LOGS)/ci_$$mode.log 2>&1 \
 	    || { grep -E '^(check|Error)' $(TILE_LOGS)/ci_$$mode.log; \
 	         echo "CI FAILED: stc_tile $$mode, see $(TILE_LOGS)/ci_$$mode.log"; exit 1; }; \

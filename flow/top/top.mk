@@ -327,7 +327,7 @@ ci-top: $(TOP_DIR)/4_place.odb
 	@for mode in $(CI_TOP_MODES); do \
 	  echo "ci-top: $$mode"; \
 	  CHECK_DB=$< CHECK_SDC=constraints/cesme_stc_$$mode.sdc CHECK_MODE=$$mode \
-	    CHECK_ENDPOINTS=$$([ $$mode = shift ] && echo 0 || echo 1) LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS)" \
+	    LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS)" \
 	    $(OPENROAD_RUN) flow/common/ci_checks.tcl > $(TOP_LOGS)/ci_$$mode.log 2>&1 \
 	    || { grep -E '^(check|Error)' $(TOP_LOGS)/ci_$$mode.log; \
 	         echo "CI FAILED: cesme_stc $$mode, see $(TOP_LOGS)/ci_$$mode.log"; exit 1; }; \
