@@ -337,7 +337,7 @@ Reset
 -----
 
 ``rst_n`` is active low and may fall and rise at any time within a cycle. It
-must be low for at least 4 rising edges of ``clk``. It enters a three-stage
+must be low for at least 5 rising edges of ``clk``. It enters a three-stage
 synchronizer, and every port change that it causes happens on a rising edge
 of ``clk``. The line store and the next stage are reset by the same
 ``rst_n``.
@@ -354,9 +354,10 @@ event                              effect at the ports
 A reset clears every row and configuration packet in flight and returns
 every register to its reset value. The stages behind the synchronizer, the
 minimum length and the reason for it are in the specification, under Reset
-pipeline. The testbench's reset run (``+test=reset``) applies resets of
-exactly 4 edges in mid-traffic, falling at several points within a cycle,
-and passed in the sign-off of top-15, on the RTL and on the final netlist.
+pipeline. The testbench's reset run (``+test=reset``) applies ten resets of
+4 to 8 edges in mid-traffic, two of them at the minimum of 5, with ``rst_n``
+falling and rising at several points within a cycle, and passed in the
+sign-off of top-15, on the RTL and on the final netlist.
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
 internal reset directly.
 

@@ -39,7 +39,7 @@ port               direction  width              use
 
 Scan chain ``2k`` and ``2k+1`` belong to tile ``k``; the last four chains are
 the top level's own. In functional use ``scan_en`` and ``test_mode`` are held
-at 0 and ``scan_out`` is not read.
+at 0, ``scan_in`` is free and ``scan_out`` is not read.
 
 Lanes
 ~~~~~
@@ -126,7 +126,8 @@ three edges. While the output holds no beat, a low ``m_axis_tready`` does not
 stop the cluster, so a next stage that waits for TVALID before raising TREADY
 never deadlocks it.
 
-With ``m_axis_tready`` high, the last beat of a row leaves ``m_axis`` at most
+With ``m_axis_tready`` high from the edge that accepts a row's last beat,
+the last beat of that row leaves ``m_axis`` at most
 24 cycles after the row's last beat was accepted, whether or not more beats
 follow.
 
@@ -203,8 +204,13 @@ except while it takes the packet's own beats. The sequence is:
    beats again.
 
 Only the first beat of a packet can be followed by one more beat before
-``s_axis_tready`` falls, within the next two edges. A packet of one beat is
-therefore followed by one waiting beat if the line store offers one.
+``s_axis_tready`` falls. That beat is taken on the first edge after the first
+beat at which ``s_axis_tready`` is high, which is one of the next two edges
+unless an output stall holds ``s_axis_tready`` low at both. A packet of one
+beat is therefore followed by one waiting beat if the line store offers one.
+If the waiting beat starts a packet, that packet begins at step 1 as if its
+first beat had been accepted on the edge that loads ``s_axis_tready`` high
+for the packet before it.
 
 A configuration packet that starts while no row is in flight, for example
 directly after reset, skips step 2.
@@ -245,7 +251,7 @@ The line store and the next stage are reset by the same ``rst_n``, so after
 reset the line store starts with the first beat of a row or of a configuration
 packet, and the next stage takes the first row from its first column.
 
-``rst_n`` must be low for at least 4 rising edges of ``clk``. It may fall and
+``rst_n`` must be low for at least 5 rising edges of ``clk``. It may fall and
 rise at any time within a cycle: it is sampled by a three-stage synchronizer,
 and every port change that it causes happens on a rising edge of ``clk``.
 
@@ -253,7 +259,7 @@ and every port change that it causes happens on a rising edge of ``clk``.
 event                                      effect at the ports
 =========================================  ==================================================
 ``rst_n`` seen low at edge ``e``           ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge ``e+2`` at the latest; transfers at edges up to ``e+2`` complete at the port and are then discarded
-while reset                                ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` low, from edge ``e+2`` as above
+while reset                                ``s_axis_tready`` low from edge ``e+2`` until it rises as below, and ``m_axis_tvalid`` and ``m_axis_tlast`` low from edge ``e+2`` until the first output beat after the reset
 ``rst_n`` seen high at edge ``e``          ``s_axis_tready`` rises at edge ``e+5``, the edge at which the last tile leaves reset
 =========================================  ==================================================
 
@@ -267,7 +273,9 @@ Test
 ----
 
 With ``test_mode`` high the reset synchronizer is bypassed and ``rst_n``
-drives the internal reset directly. With ``scan_en`` high every clock gate is
-open and the chains shift. Chain lengths and their order are given in the
+drives the internal reset directly, so ``s_axis_tready`` and
+``m_axis_tvalid`` fall as soon as ``rst_n`` falls, and ``s_axis_tready``
+rises at edge ``e+2`` for ``rst_n`` seen high at edge ``e``. With ``scan_en``
+high every clock gate is open and the chains shift. Chain lengths and their order are given in the
 integration notes (Scan). In release 1.3 top chain 35 holds the lock flop,
 one flop more than in release 1.2.

@@ -405,13 +405,18 @@ so it rises at edge ``e+5``, together with the tile reset registers.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must be low for at least 4 rising edges of ``clk``. When it falls and
+``rst_n`` must be low for at least 5 rising edges of ``clk``. When it falls and
 rises near an edge, the first synchronizer stage may miss the first and the
-last of those edges, so it sees at least two. Every later stage repeats the
-synchronizer output, so every reset register is set for at least two edges.
-The first edge loads the clock gates' latches with the forced enable during
-the low phase that follows it, and the second resets every flop, gated or
-not. The line store and the next stage are reset by the same ``rst_n``.
+last of those edges, so it sees at least three. Every later stage repeats the
+synchronizer output, so every reset register is set for at least three
+edges. The first edge loads the clock gates' latches with the forced enable
+during the low phase that follows it, and the second resets every flop,
+gated or not. The third is needed because the top reads the tiles' outputs,
+so its flops must stay in reset until the tiles' flops have been reset once.
+With the first stage low at edges ``e`` to ``e+2``, the tiles' flops are
+reset at ``e+6`` and the top's flops run from ``e+7``, so the top never takes
+a tile output from before the reset. The line store and the next stage are
+reset by the same ``rst_n``.
 
 Configuration sequence
 ----------------------
@@ -425,7 +430,10 @@ parser in the top level handles a packet in these steps:
    accepted and waits in the port register.
 2. The parser waits until the rows accepted before the packet have all left
    on ``m_axis`` (rows in equal rows out). Rows in are counted at the port
-   register by the strip width, rows out by ``m_axis_tlast`` transfers.
+   register by the strip width, rows out by ``m_axis_tlast`` transfers. The
+   pending write is sent on the later of the edge after the parser takes the
+   first beat and the third edge after the ``m_axis`` transfer of the last
+   row's TLAST beat.
 3. The ring master sends the pending write, then the beat in the port
    register if it belongs to the packet, and then raises ``s_axis_tready`` and
    sends each further beat of the packet around the ring as it is accepted,

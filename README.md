@@ -101,7 +101,7 @@ with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 | pin alignment | straight across every channel | 1,312 of 1,312, largest offset 0 um | top-15, `make check-pins` |
 | scan chains | at most 1,000 flops | tile 835 and 834, top 586, 587, 653 and 654; all 36 shift 64 bits in simulation of the routed netlists; the 412 spare flops on none | tile-8, top-15, `make check-scan` |
 | spare cells | about 1.5% of each level's cells, at least 8 flops, every register within 25 um of a spare of every type | tile 24 sets, 192 spares (1.4%), 24 flops, farthest register 13.2 um; top 28 sets, 224 spares (2.0%), 28 flops, farthest register 20.2 um; inputs tied, outputs open, fixed and dont_touch, none on a chain | tile-8, top-15, `make own-floorplan` (`runs/spares.rst`) |
-| throughput | at least 0.95 beats per cycle | 0.9956 | testbench workload |
+| throughput | at least 0.95 beats per cycle | 0.9956 | testbench workload: one configuration packet, then 8 rows of NUM_TILES x 512 columns, both streams at full rate |
 | testbench, coverage | every run passes, 90% lines and branches | every run passes; top 100% lines, 99.4% branches; tile 100% and 100% | tile-8, top-15, sign-off |
 | mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | tile-8, top-15, sign-off |
 | planted faults | each caught | 6 of 6 at the top, 3 of 3 in the tile, all by the testbench | tile-8, top-15, sign-off |
