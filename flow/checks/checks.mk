@@ -314,20 +314,23 @@ check-flat-classes-bad: $(FLAT_LIBS_FF) $(TILE_CHECK_SPEF_FF) $(TOP_CHECK_SPEF_F
 	@grep -E '^FAIL: class neighbour links: worst hold -' $(OWN_LOGS)/flat_classes_bad.log \
 	  || { echo "FAIL: flat classes passed the neighbour links' hold with 1 ns of uncertainty"; exit 1; }
 
-# scan_en timing at every scan enable pin in shift, in the tile alone and in
-# the flat cluster, one corner per session
-SCAN_ENABLE_LEVELS := tile flat
+# scan_en timing at every scan enable pin in shift, in the tile alone, in the
+# top level with the tiles as their views and in the flat cluster, one corner
+# per session
+SCAN_ENABLE_LEVELS := tile top flat
 SCAN_ENABLE_SDC_tile := constraints/$(TILE)_shift.sdc
+SCAN_ENABLE_SDC_top := constraints/cesme_stc_shift.sdc
 SCAN_ENABLE_SDC_flat := constraints/cesme_stc_shift.sdc
 
 check-scan-enable: $(foreach level,$(SCAN_ENABLE_LEVELS),$(foreach corner,$(FLAT_CORNERS),check-scan-enable-$(level)-$(corner)))
 
 define scan_enable_rule
 .PHONY: check-scan-enable-$(1)-$(2)
-check-scan-enable-$(1)-$(2): $$(FLAT_LIBS_$(2)) $$(TILE_CHECK_SPEF_$(2)) $$(if $$(filter flat,$(1)),$$(TOP_CHECK_SPEF_$(2)))
+check-scan-enable-$(1)-$(2): $$(FLAT_LIBS_$(2)) $$(if $$(filter top,$(1)),,$$(TILE_CHECK_SPEF_$(2))) \
+  $$(if $$(filter tile,$(1)),,$$(TOP_CHECK_SPEF_$(2)))
 	$$(call own_check,scan enable $(1) shift $(2),$$(OWN_LOGS)/scan_enable_$(1)_$(2).log,\
 	  $$(call flat_env,$(2),$$(TOP_CHECK_SPEF_$(2)),$$(SCAN_ENABLE_SDC_$(1)),$$(FLAT_CLOCKS)) SCAN_ENABLE_LEVEL=$(1) \
-	  FLAT_MODE=shift FLAT_REPORT=$$(OWN_DIR)/scan_enable_$(1)_$(2).rpt $$(STA_RUN) flow/checks/scan_enable.tcl)
+	  SCAN_ENABLE_TILE_LIB=$$(TILE_LIB_$(2)) FLAT_MODE=shift FLAT_REPORT=$$(OWN_DIR)/scan_enable_$(1)_$(2).rpt $$(STA_RUN) flow/checks/scan_enable.tcl)
 endef
 $(foreach level,$(SCAN_ENABLE_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call scan_enable_rule,$(level),$(corner)))))
 

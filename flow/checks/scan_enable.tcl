@@ -7,11 +7,15 @@ if {![llength $::env(FLAT_LIBS)]} {
   puts "$label: FAIL (no Liberty file given)"
   exit 1
 }
-set inputs [list $::env(TILE_CHECK_NETLIST) $::env(TILE_CHECK_SPEF) $::env(FLAT_SDC) {*}$::env(FLAT_LIBS)]
-if {$level eq "flat"} {
-  lappend inputs $::env(TOP_CHECK_NETLIST) $::env(TOP_CHECK_SPEF)
-} elseif {$level ne "tile"} {
-  puts "$label: FAIL (level $level is neither tile nor flat)"
+set inputs [list $::env(FLAT_SDC) {*}$::env(FLAT_LIBS)]
+if {$level eq "tile"} {
+  lappend inputs $::env(TILE_CHECK_NETLIST) $::env(TILE_CHECK_SPEF)
+} elseif {$level eq "top"} {
+  lappend inputs $::env(TOP_CHECK_NETLIST) $::env(TOP_CHECK_SPEF) $::env(SCAN_ENABLE_TILE_LIB)
+} elseif {$level eq "flat"} {
+  lappend inputs $::env(TILE_CHECK_NETLIST) $::env(TILE_CHECK_SPEF) $::env(TOP_CHECK_NETLIST) $::env(TOP_CHECK_SPEF)
+} else {
+  puts "$label: FAIL (level $level is not tile, top or flat)"
   exit 1
 }
 foreach file $inputs {
@@ -22,6 +26,8 @@ foreach file $inputs {
 }
 
 # Design
+# The top level alone reads each tile as its Liberty view, as its sign-off
+# does, and the flat cluster binds the tile netlist into every tile.
 if {$level eq "flat"} {
   source flow/checks/flat_load.tcl
 } else {
@@ -29,9 +35,16 @@ if {$level eq "flat"} {
   foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
   }
-  read_verilog $::env(TILE_CHECK_NETLIST)
-  link_design $::env(TILE)
-  read_spef $::env(TILE_CHECK_SPEF)
+  if {$level eq "top"} {
+    read_liberty $::env(SCAN_ENABLE_TILE_LIB)
+    read_verilog $::env(TOP_CHECK_NETLIST)
+    link_design $::env(TOP)
+    read_spef $::env(TOP_CHECK_SPEF)
+  } else {
+    read_verilog $::env(TILE_CHECK_NETLIST)
+    link_design $::env(TILE)
+    read_spef $::env(TILE_CHECK_SPEF)
+  }
   set load_faults {}
   set ::clock_tree_built 1
   read_sdc $::env(FLAT_SDC)
@@ -39,8 +52,9 @@ if {$level eq "flat"} {
 }
 
 # Enable pins
-# SE of every scan flop and the test enable of every clock gate. A spare cell
-# keeps its SE on a tie cell and is left out; every other SE must be timed.
+# SE of every scan flop and the test enable of every clock gate, and at the
+# top level each tile's scan_en pin. A spare cell keeps its SE on a tie cell
+# and is left out, and every other one must be timed.
 set enable_pins {}
 set tied 0
 foreach pattern {SDFH* ICGx*} {
@@ -50,7 +64,7 @@ foreach pattern {SDFH* ICGx*} {
       lappend load_faults "[get_full_name $cell] has no SE pin"
       continue
     }
-    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -leaf -filter "direction == output"]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
       incr tied
       continue
@@ -58,7 +72,12 @@ foreach pattern {SDFH* ICGx*} {
     lappend enable_pins $pin
   }
 }
-puts "enable pins: [llength $enable_pins] on scan flops and clock gates, $tied spare cells on tie cells"
+if {$level eq "top"} {
+  foreach cell [get_cells -filter "ref_name == $::env(TILE)"] {
+    lappend enable_pins [get_pins [get_full_name $cell]/scan_en]
+  }
+}
+puts "enable pins: [llength $enable_pins] on scan flops, clock gates and tiles, $tied spare cells on tie cells"
 
 # Slack at each pin
 # The SE nets carry only the scan_en tree, so a pin's slack is that of its
@@ -71,7 +90,6 @@ foreach pin $enable_pins {
     set slack [get_property $pin slack_$side]
     if {$slack eq "" || abs($slack) > 1e20} continue
     set reached 1
-    set slack [sta::time_sta_ui $slack]
     if {[dict get $worst $side] eq "" || $slack < [lindex [dict get $worst $side] 0]} {
       dict set worst $side [list $slack [get_full_name $pin]]
     }
@@ -108,5 +126,5 @@ foreach fault $faults {
   puts "FAIL: $fault"
 }
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-puts [format "%s: %s (%d of %d enable pins timed, %s)" $label $verdict $timed [llength $enable_pins] [join $figures ", "]]
+puts [format "%s: %s (%s)" $label $verdict [join [concat [list "$timed of [llength $enable_pins] enable pins timed"] $figures] ", "]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
