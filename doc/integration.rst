@@ -288,15 +288,25 @@ north, line store      ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,  3
 north, line store      ``s_axis_tready``                                                   355
 south, next stage      ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``               400
 south, next stage      ``m_axis_tready``                                       445
-test, functional use   ``scan_in``, ``scan_en``, ``test_mode``                 355
+test, functional use   ``scan_in``                                             355
 test, functional use   ``scan_out``                                                        355
-test, scan shift       ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``      2,000
+test, scan shift       ``scan_in``, ``scan_en``, ``rst_n``                     2,000
 test, scan shift       ``scan_out``                                                        2,000
 =====================  ======================================================  ==========  ===========
 
 These are the largest delays. The least are 0 ps everywhere, so neither side
 needs more hold from the other than a register clocked at the reference
 gives. In scan shift the stream ports keep their functional budgets.
+``test_mode`` changes only between modes and is held by case analysis in
+both, and ``scan_en`` is held at 0 in functional use. In scan shift
+``scan_en`` is timed from its 2,000 ps to every scan flop's SE and every
+clock gate's test enable, for setup and hold, in the shift and the capture
+cycles. Its longest branch reaches tile 0's pin through 33 buffers,
+4,263 ps after the pin at SS, and meets setup there by 3,096.5 ps. Its
+worst hold is +13.4 ps at FF with the tiles as their views and +19.7 ps in
+the flat cluster (``make check-scan-enable``, ``runs/scan_enable.rst``). A
+tester that moves ``scan_en`` later than 2,000 ps into the 10 ns cycle must
+time that branch again.
 ``rst_n`` is asynchronous in functional use. Its wire from the pin to the
 synchronizer's first stage is bounded to 445 ps and has no hold check.
 
@@ -364,9 +374,10 @@ internal reset directly.
 Scan
 ----
 
-Every flop is a scan flop except the three synchronizer flops. Scan shift
-runs at 100 MHz with ``scan_en`` and ``test_mode`` high. In functional use
-both are held low and ``scan_out`` is not read. ASAP7's scan flop has only
+Every flop is a scan flop except the three synchronizer flops. Scan tests
+run at 100 MHz with ``test_mode`` high, ``scan_en`` high while the chains
+shift and low in the capture cycles between. In functional use both are held
+low and ``scan_out`` is not read. ASAP7's scan flop has only
 an inverted output, so each stage inverts, and a chain with an odd number of
 flops gives its scan input back inverted at ``scan_out``.
 

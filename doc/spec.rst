@@ -752,7 +752,13 @@ Every flop is a scan flop except the three synchronizer flops. Each tile has
 two chains with ports on its north edge, and the top has four chains of its
 own. No chain is longer than 1,000 flops. ASAP7's scan flop has only an
 inverted output, so every chain inverts at each stage. In ``func`` the case
-analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1.
+analysis holds ``scan_en`` and ``test_mode`` at 0. In ``shift`` it holds
+``test_mode`` at 1 and leaves ``scan_en`` free, so the scan enable trees are
+timed from the pin to every scan flop's SE and every clock gate's test
+enable, and the load cycles (``scan_en`` high) and capture cycles
+(``scan_en`` low) are both timed at the scan clock. The tile's budget for
+``scan_en`` in ``shift`` is 2,200 ps, the tester's 2,000 ps at the top's pin
+and the top's 200 ps share for its test buffer.
 The top's chains start in the north strip beside their ports and end in the
 south strip, so that no scan input crosses the die to its first flop.
 

@@ -404,3 +404,14 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,701.2
      - 11,389 and 46,707 fill
      - :doc:`eco_lock`
+   * - scan-1
+     - stc_tile, cesme_stc, cesme_stc (ECO)
+     - rebuild of tile-8, top-15 and eco-4 from an empty build folder, every committed view equal; shift constraints time ``scan_en`` (1,728, 2,547 and 30,179 enable pins timed in the tile, the top and flat, none before)
+     - +22.5
+     - 0
+     - +12.1 at FF
+     - 0
+     - 0 (router)
+     - 1,701.2
+     - 11,389 and 46,707 fill
+     - :doc:`scan_enable`
