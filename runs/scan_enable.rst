@@ -50,6 +50,11 @@ top with tile views         0       2,547   15,339 before, 17,886 after
 flat cluster                0       30,179  (own check only)
 ==========================  ======  ======  ==============================
 
+On the ECO's top (eco-4 as rebuilt) the lock flop adds one pin: 2,548 of
+2,548 at the top with the tile views and 30,180 of 30,180 flat, worst setup
++3,090.5 ps and +3,053.6 ps at SS and worst hold +12.8 ps and +19.2 ps at
+FF, and sign-off's timed endpoints rose from 15,343 to 17,891.
+
 The tile has 1,669 scan flops and 59 clock gates, and its 24 spare flops
 keep SE on a tie cell. The top has 2,531 SE pins of its own and 16 tile
 pins, and the flat cluster 16 x 1,728 + 2,531 = 30,179. The sign-off counts

@@ -48,7 +48,7 @@ eco_own = CLOCK_USED_SPARES=$(ECO_USED_SPARES) $(MAKE) -k --no-print-directory $
 eco-check-own: | $(ECO_CHECK_TARGET)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-own-floorplan || status=1; \
-	$(call eco_own,check-flat-timing check-clock-tree check-slvt check-links check-pins) || status=1; \
+	$(call eco_own,check-flat-timing check-scan-enable check-clock-tree check-slvt check-links check-pins) || status=1; \
 	exit $$status
 
 eco-check-own-bad: | $(ECO_CHECK_TARGET)
