@@ -367,7 +367,7 @@ minimum length and the reason for it are in the specification, under Reset
 pipeline. The testbench's reset run (``+test=reset``) applies ten resets of
 4 to 8 edges in mid-traffic, two of them at the minimum of 5, with ``rst_n``
 falling and rising at several points within a cycle, and passed in the
-sign-off of top-15, on the RTL and on the final netlist.
+release sign-off of 1.3.1 (run scan-2), on the RTL and on the final netlist.
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
 internal reset directly.
 

@@ -1,6 +1,85 @@
 Cesme-STC release notes
 =======================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes the sign-off constraints and the documents. The RTL,
+the flow's settings, the layouts and the ECO are those of release 1.3.
+
+- Scan shift times ``scan_en``. The shift constraints of both levels held
+  it at 1, so no path from ``scan_en`` to a scan flop's SE or a clock
+  gate's test enable was timed in any mode. Shift now holds ``test_mode``
+  alone, and ``scan_en`` has the tester's 2,000 ps at the top's pin and
+  2,200 ps at the tile's, with a port entry in the tile's sign-off
+  configuration. Sign-off's timed endpoints rose by exactly the enable pins
+  (tile 7,076 to 8,804, top 15,339 to 17,886, ECO top 15,343 to 17,891), and
+  a new own check, ``make check-scan-enable``, holds every enable pin to a
+  timed setup and hold in the tile, the top and the flat cluster (run
+  scan-1, ``runs/scan_enable.rst``). The worst shift setup is now the
+  ``scan_en`` branch to tile 0, +3,096.5 ps at SS, and its worst hold is
+  +13.4 ps at FF at the top and +11.8 ps in the tile.
+- The hand-off shift constraints were written again. With the clock gates
+  no longer held open, the mean clock arrival that the port budgets count
+  from takes in the gated registers, so their reference register moved.
+- The landing checks judge unconstrained endpoints in shift too.
+- Documents: the minimum reset is 5 edges, not 4, because the top reads the
+  tiles' outputs and must stay in reset until the tiles' flops have been
+  reset once (specification, Minimum reset length). The interface now says
+  when the beat after a packet's first beat is taken, which an output stall
+  can put off, and states the latency bound's start, the end of the reset
+  state at ``m_axis``, the end of the drain, the start of a packet that
+  begins with the waiting beat, ``scan_in`` in functional use and the ports
+  in test mode. The design already behaved so.
+
+Sign-off
+~~~~~~~~
+
+The release build is a fresh clone of commit ``4fb0d99`` built from an
+empty build folder. Tile and top came out as tile-8 and top-15, every
+committed view equal, and the ECO took eco-4's spares and 37 nets with its
+figures. That build's first ``make signoff SIGNOFF_FLAGS=--release`` failed
+``record`` in the tile, whose timed endpoints and exceptions had changed as
+intended, and the tops' ``levels`` check on the tile's verdict. The figures
+were recorded with ``signoff run --record`` (the timing group, and size,
+routing and power) on that build and committed (``da4b289``), and a fresh
+clone of that commit, on a copy of the same build folder, in which no stage
+ran again, was judged by one more ``make signoff SIGNOFF_FLAGS=--release``
+(run scan-2):
+
+==============  ==========================================================================
+configuration   verdict of ``signoff run --release`` in ``make signoff``
+==============  ==========================================================================
+stc_tile        SIGNOFF PASS stc_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+cesme_stc       SIGNOFF PASS cesme_stc: 32 passed; not applicable: frozen, antenna
+cesme_stc_lock  SIGNOFF PASS cesme_stc_lock: 32 passed; not applicable: antenna, rebuilt
+==============  ==========================================================================
+
+The figures are those of tile-8, top-15 and eco-4: setup +8.8 ps and hold
++5.5 ps in the tile, +22.5 ps and +12.1 ps at the top, +21.5 ps and
++11.9 ps on the ECO's top, 83.054 mW and 83.061 mW. Every own check passed
+but ``eco-check-own`` and ``eco-check-floorplan``, which fail on the spare
+distance rule after the ECO, as in 1.3. The repair stage of this build
+routed two nets more than in scan-1 (12,425 against 12,423) and its routes
+differ, but every committed top view came out equal, so ``rebuilt`` passes
+(``runs/scan_enable.rst`` narrows where the stage parts). The hand-off
+manifests in ``runs/`` and the class table ``runs/flat_classes.rst`` are
+this build's.
+
+Left open in 1.3.1
+~~~~~~~~~~~~~~~~~~
+
+- The top's ``scan_en`` branch to tile 0 is a string of 33 buffers,
+  4,263 ps from the pin at SS, because the flow cuts ``scan_en``'s setup and
+  repair built its nets for slew alone. It meets scan shift by 3.1 ns. A
+  tree built for delay needs a new top layout.
+- The repair stage's nets that keep their wires after hold and setup repair
+  differ between runs, and the final routes with them. The cause inside the
+  repair commands was not found.
+- The items left open in 1.3 stay open, but for the ``rebuilt`` failure,
+  which this release build does not show, and ``own-checks-bad``, which
+  passed whole.
+
 Release 1.3
 -----------
 

@@ -415,3 +415,14 @@ the platform's wire estimates. Records of the runs are beside this table.
      - 1,701.2
      - 11,389 and 46,707 fill
      - :doc:`scan_enable`
+   * - scan-2
+     - stc_tile, cesme_stc, cesme_stc (ECO)
+     - release build of 1.3.1: fresh clone of ``4fb0d99``, empty build folder; judged at ``da4b289`` with no stage run again; SIGNOFF PASS of all three under the release bars; repair stage 12,425 nets rerouted against scan-1's 12,423, every committed view equal
+     - +22.5
+     - 0
+     - +12.1 at FF
+     - 0
+     - 0 (router); stock DRC classes only (default draw)
+     - 1,701.2
+     - 11,389 and 46,707 fill
+     - :doc:`scan_enable`

@@ -144,3 +144,44 @@ still takes a different set of nets as changed (its M2 and M3 capacities
 differ by 11 and 9), and the final routes differ. The repair commands give
 no reason for the difference in their log, which is the same in both runs.
 The seven committed top views came out equal all the same in scan-2.
+
+Run scan-2: the release build
+-----------------------------
+
+A fresh clone of commit ``4fb0d99`` built from an empty build folder and
+ran ``make signoff SIGNOFF_FLAGS=--release``. The tile, the top's views
+and the ECO (37 nets, eco-4's figures) came out as in scan-1. The tile
+failed ``record``, which compares the run's main figures with
+``runs/signoff.csv``::
+
+   fail exceptions: 3, recorded as 4 (within 0.02)
+   fail timed_endpoints: 8804, recorded as 7076 (within 142)
+
+Both are what the change meant to do, one case analysis fewer and the
+enable pins timed, and both tops failed ``levels`` on the tile's verdict.
+``signoff run --record`` with the timing group, and with size, routing and
+power, wrote the build's figures into ``runs/signoff.csv`` (commit
+``da4b289``). A fresh clone of that commit on a copy of the build folder,
+in which no stage ran again, then gave under the same command
+(``runs/release_1_3_1_signoff.txt``)::
+
+   SIGNOFF PASS stc_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+   SIGNOFF PASS cesme_stc: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS cesme_stc_lock: 32 passed; not applicable: antenna, rebuilt
+   signoff: failed: eco-check-floorplan eco-check-own
+
+The two own steps that failed are the spare distance rule on the ECO's top,
+open since release 1.3. The scan enable check passed in the same run with
+the figures of scan-1, and its bad input failed as it must.
+
+==========================  ===============  ===============
+figure                      before           scan-2
+==========================  ===============  ===============
+tile setup / hold (ps)      +8.8 / +5.5      +8.8 / +5.5
+top setup / hold (ps)       +22.5 / +12.1    +22.5 / +12.1
+ECO top setup / hold (ps)   +21.5 / +11.9    +21.5 / +11.9
+top shift setup at SS (ps)  +7,165.6         +3,096.5
+power, top / ECO top (mW)   83.054 / 83.061  83.054 / 83.061
+==========================  ===============  ===============
+
+DRC ran on the default draw of each top's sign-off only.

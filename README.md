@@ -10,37 +10,44 @@ hardened once and placed 16 times under the top level (`cesme_stc`).
 
 ![Routed top level: 16 tiles in two rows, the north strip with the ingress and parser, the south strip with the output stage](runs/cesme_stc_route.png)
 
-Release 1.3 (`doc/release_notes.rst`) adds a configuration lock: a write
-to `CONFIG_LOCK` at `0x42` with bit 0 set keeps every later configuration
-packet from changing the filter until reset. It is made as a metal-only ECO
-on the routed top of release 1.2 with its spare cells, so the two releases
-share the base layer masks, the pins, the outline and the tile master. The
-RTL change, the model and the testbench are patches in `eco/`, applied to a
-copy in the build folder, and `flow/eco` turns release 1.2's final top into
-the ECO's. The release build, one run of `make signoff SIGNOFF_FLAGS=--release` from
-a fresh clone of commit `ee93435` with an empty build folder, rebuilt
-release 1.2, applied the ECO (run eco-5) and gave **SIGNOFF PASS** for
-`cesme_stc_lock` under the release bars, with no cell added, removed, moved
-or resized, 37 nets rerouted and 83.062 mW, and for `stc_tile`.
-`cesme_stc` failed its `rebuilt` check alone: the top's repair stage did not
-repeat top-15's routing on 708 nets (cells and places equal), so its
-committed views no longer match the rebuild. Every own check passed on both
-tops but the spare distance rule on the ECO's top and one bad-input recipe
-that died of SIGPIPE (fixed after the run). What is open is listed under
-Open items.
+Release 1.3.1 (`doc/release_notes.rst`) changes the sign-off constraints
+and the documents, not the design. Scan shift now times `scan_en` at both
+levels, from its 2,000 ps budget to every scan flop's SE pin and every clock
+gate's test enable, which no sign-off mode had timed before
+(`runs/scan_enable.rst`). The documents now give a minimum reset of 5 edges
+and seven rules that they had left unstated. The layouts are release 1.3's.
 
-Release 1.2 added the spare cells to both levels, and its tile (run tile-8)
-and top (run top-15) stay signed off as they were: both give **SIGNOFF
-PASS** under the release bars, and the cluster draws 83.054 mW on the
-workload at TT, at most 83.2 mW.
+Release 1.3 added a configuration lock: a write to `CONFIG_LOCK` at `0x42`
+with bit 0 set keeps every later configuration packet from changing the
+filter until reset. It is made as a metal-only ECO on the routed top of
+release 1.2 with its spare cells, so the two releases share the base layer
+masks, the pins, the outline and the tile master. The RTL change, the model
+and the testbench are patches in `eco/`, applied to a copy in the build
+folder, and `flow/eco` turns release 1.2's final top into the ECO's.
+Release 1.2 added the spare cells to both levels.
+
+The release build of 1.3.1 is a fresh clone of commit `4fb0d99` built from
+an empty build folder. It rebuilt tile-8 and top-15 with every committed
+view equal and applied the ECO with eco-4's spares, nets and figures, and
+was judged at commit `da4b289`, which adds only the recorded sign-off
+figures, so no stage ran again, by one run of `make signoff
+SIGNOFF_FLAGS=--release` (run scan-2, `runs/release_1_3_1_signoff.txt`):
+**SIGNOFF PASS** for `stc_tile`, `cesme_stc` and `cesme_stc_lock` under
+the release bars. Every own check passed on both tops, `scan_en` timing at
+every enable pin among them, but the spare distance rule on the ECO's top,
+which `eco-check-own` and `eco-check-floorplan` report (Open items). The
+first `make signoff` on the same build, at commit `4fb0d99`, had failed the
+tile's `record` check on the timed endpoints and exceptions that the change
+was meant to add and remove, and the tops' `levels` check with it.
 
 ## Release 1.3: configuration lock ECO
 
-Figures are from run eco-4 (`runs/eco_lock.rst`), the ECO on top-15, with
-the sign-off figures of `signoff run --record` on its database in
-`runs/signoff.csv`. The release build's ECO (run eco-5, on the rebuilt top-15r) used the same
-spares and routed the same 37 nets: setup +21.4 ps, hold +11.8 ps,
-83.062 mW.
+Figures are from run eco-4 (`runs/eco_lock.rst`), the ECO on top-15. The
+release build of 1.3.1 (run scan-2) applied it again with the same spares
+and the same 37 nets, and gave the same setup, hold and power, which
+`runs/signoff.csv` holds as `signoff run --record` wrote them there. The
+release build of 1.3 (run eco-5, on the rebuild top-15r) read +21.4 ps,
++11.8 ps and 83.062 mW.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -49,6 +56,7 @@ spares and routed the same 37 nets: setup +21.4 ps, hold +11.8 ps,
 | nets rerouted | at most 45 (trial route 37 with margin) | 37: the patch's 31 and six held neighbours, two of them clock nets | sign-off `frozen` |
 | setup | slack >= 0 in every mode and corner | +21.5 ps (func SS) | sign-off |
 | hold | slack >= 0 in every mode and corner | +11.9 ps at FF; the patch's own paths +15.4 ps | sign-off, `flow/eco/final.tcl` |
+| `scan_en` in scan shift (release 1.3.1) | setup and hold >= 0 at every enable pin | 2,548 of 2,548 pins timed at the top with the tile views, the lock flop's SE among them, hold +12.8 ps at FF; 30,180 of 30,180 flat, setup +3,053.6 ps at SS, hold +19.2 ps at FF | scan-1, `make check-scan-enable` on the ECO's top; sign-off's timed endpoints 15,343 before, 17,891 after |
 | power, workload at TT | at most 83.2 mW | 83.061 mW (9.084 mW in the top) | sign-off, `make eco-power-breakdown` |
 | static IR drop | 2% at the top | 1.05% | sign-off |
 | flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.0 ps func SS, hold +5.5 ps FF | `make eco-check-own` |
@@ -59,7 +67,7 @@ spares and routed the same 37 nets: setup +21.4 ps, hold +11.8 ps,
 | views against the ECO's own timing | within 5 ps | 0 of 4,490 arcs over 5 ps, late and early, SS and FF | `make eco-check-handoff-liberty` |
 | spare distance after the ECO | every register within 25 um of a free spare of every type | **missed**: up to 91.3 um to a free NOR2 (470 register and type pairs beyond 25 um) | `make eco-check-floorplan` |
 | testbench, mutants, faults | every run passes, 26 of 30 and 14 of 20, the planted lock fault caught | 12 runs pass; mutants 29 of 30 and 20 of 20; `lock_ignored` caught | sign-off on the patched RTL |
-| DRC windows of the ECO's top | every window checked once | **674 of 720** windows of eco-4's layout by 15 runs (the default draw and 14 seeds of `make drc-seeds`), no marker outside the stock classes; eco-5's layout by its default draw only (`runs/drc_windows_eco.txt`) | sign-off DRC with `--seed` |
+| DRC windows of the ECO's top | every window checked once | **674 of 720** windows of eco-4's layout by 15 runs (the default draw and 14 seeds of `make drc-seeds`), no marker outside the stock classes; the layouts of eco-5 and of the release build of 1.3.1 by their default draw only (`runs/drc_windows_eco.txt`) | sign-off DRC with `--seed` |
 
 ## Targets and results of release 1.2
 
@@ -70,8 +78,8 @@ top's repair stage ran, then to commit `eb68e7f` (committed views, pictures
 and documents only, so no stage ran again), and judged there by `make
 signoff SIGNOFF_FLAGS=--release`. Sign-off figures are from
 `runs/signoff.csv` as `signoff run --record` wrote them on that build
-(the file now holds the release 1.3 build's, where top-15r reads +22.0 ps
-of setup and the same power), and
+(the file now holds the release 1.3.1 build's, with the same setup, hold
+and power as top-15, and the timed endpoints that `scan_en` adds), and
 cluster figures from the own checks on the same databases. Slack is at SS
 with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 
@@ -83,6 +91,7 @@ with 5% derates and 27 ps setup uncertainty, hold at FF with 10 ps.
 | hold, top | slack >= 0 in every mode and corner | +12.1 ps at FF (scan link from the ingress's `gen_slice[6].row_start`) | top-15, sign-off |
 | flat timing of the cluster | slack >= 0, both modes, SS and FF | setup +10.0 ps func SS, +210.0 ps FF; hold +18.5 ps SS, +5.5 ps FF | top-15 and tile-8, `make check-flat-timing` |
 | flat timing by path class | every class positive | 16 classes; worst setup +10.1 ps (multiplier stages), worst hold +5.5 ps at FF (scan chains) (`runs/flat_classes.rst`) | top-15 and tile-8, `make check-flat-classes` |
+| `scan_en` in scan shift (release 1.3.1) | setup and hold >= 0 at every scan flop's SE and clock gate's test enable | 30,179 of 30,179 pins timed flat, none before; worst setup +3,063.4 ps at SS, hold +19.7 ps at FF; in the tile 1,728 of 1,728, hold +11.8 ps at FF | scan-1, `make check-scan-enable` (`runs/scan_enable.rst`) |
 | clock insertion, clock pin to any flop | at most 595 ps | 467.3 ps at SS, 300.4 ps at FF, flat | top-15 and tile-8, `make check-clock-tree` |
 | clock skew, flat cluster | at most 100 ps | 44.9 ps at SS, 37.7 ps at FF | same |
 | adjacent tiles' clock-pin arrival | at most 15 ps | 3.3 ps at SS, 4.0 ps at FF | same |
@@ -132,7 +141,8 @@ with pytest, and the ASAP7 platform under `$FLOW_HOME`.
   database each and rerun only when the content of their inputs changes.
 - `make signoff` rebuilds every level and the ECO, runs `signoff` on
   `stc_tile`, `cesme_stc` and `cesme_stc_lock` and every own check on both
-  tops (flat timing and timing by path class, clock insertion and skew,
+  tops (flat timing and timing by path class, `scan_en` timing at every
+  scan enable pin, clock insertion and skew,
   SLVT share, neighbour links, pin alignment, floorplan targets, scan shift,
   four-state reset, late and early Liberty views against each level's own
   timing, the power breakdown against sign-off's figure), and lists every
@@ -194,7 +204,7 @@ For the first three, the only trace is in `m_axis_tdata` while
 - `doc/interface.rst`: ports, registers and behaviour at the ports.
 - `doc/integration.rst`: notes for placing the cluster in a chip, with the
   measured figures that the neighbours need.
-- `doc/release_notes.rst`: what releases 1.3, 1.2, 1.1 and 1.0.1 hold and what they leave open.
+- `doc/release_notes.rst`: what releases 1.3.1, 1.3, 1.2, 1.1 and 1.0.1 hold and what they leave open.
 - `doc/design_review.rst`: findings of the plan's review and their tests.
 - `doc/pin_plan.rst` and `doc/pin_plan.csv`: the tile pin plan, generated by
   `flow/tile/pin_plan_doc.py` and `flow/handoff/pin_plan_table.py`.
@@ -213,23 +223,25 @@ For the first three, the only trace is in `m_axis_tdata` while
   and the patch took the NOR2 of four neighbouring sets. `make signoff`
   lists `eco-check-own` and `eco-check-floorplan` as failed for this alone.
 - Sign-off's DRC has checked 674 of the 720 windows of eco-4's layout
-  (`runs/drc_windows_eco.txt`), and of the release build's eco-5 only the
-  144 of its default draw. Fourteen seed runs took about 125 CPU minutes
+  (`runs/drc_windows_eco.txt`), and of the ECO in the release builds of 1.3
+  (eco-5) and 1.3.1 only the 144 of each one's default draw. Fourteen seed runs took about 125 CPU minutes
   each beside the release build, and the seven planned seeds left for the
   last 46 windows did not run in time.
-- `make` does not rebuild top-15 byte for byte: the repair stage's routes
-  of the rebuild (top-15r) differ from top-15's on 708 nets, with the same
-  cells in the same places (its log counts 12,440 nets rerouted and 503
-  clock nets kept, against 12,423 and 500). The committed top views are
-  top-15's, so `cesme_stc`'s `rebuilt` check fails on the rebuild (33
-  entries of the SS view differ, such as 0.51 ps on `s_axis_tvalid`'s setup
-  arc, beside sign-off's 0.5 ps, and port capacitances by up to 1.4%), and the ECO of
-  the release build starts from top-15r. The cause in the stage was not
-  found.
-- In the release run `own-checks-bad` failed with exit 141 in
-  `check-pins-bad`, after the pin check had failed on its bad input as it
-  must: `grep | head` died of SIGPIPE under make's pipefail. The recipes take
-  `grep -m` since commit `c44c3e5`; the step was not rerun whole.
+- The top's repair stage does not always repeat itself. Two runs of it side
+  by side on the same routed top give the same cells in the same places,
+  but its hold and setup repairs take the wires off a different set of nets
+  (12,923 or 12,925 nets keep theirs, the two nets at the input buffer
+  `input1560`), and the final incremental global route then changes other
+  routes (`runs/scan_enable.rst`). In the release build of 1.3 (top-15r)
+  that moved 708 nets and the views missed by 0.51 ps, so `rebuilt` failed;
+  in the rebuild of scan-1 the stage repeated top-15's counts and every
+  view, and in the release build of 1.3.1 its routes differ from scan-1's
+  but every committed view is equal and `rebuilt` passes. The repair commands' log gives no reason, and the cause
+  inside them was not found.
+- The top's `scan_en` branch to tile 0 is a string of 33 buffers, 4,263 ps
+  from the pin at SS, because the flow cuts `scan_en`'s setup and repair
+  built its nets for slew alone. It meets scan shift by 3.1 ns; a tree built
+  for delay needs a new top layout.
 - The final ECO stage stops on a patch path under 5 ps of hold at FF or a
   slew miss, but does not insert spare delay cells itself. None was needed
   (+15.3 ps on eco-5).
