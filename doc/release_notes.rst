@@ -30,7 +30,9 @@ the flow's settings, the layouts and the ECO are those of release 1.3.
   can put off, and states the latency bound's start, the end of the reset
   state at ``m_axis``, the end of the drain, the start of a packet that
   begins with the waiting beat, ``scan_in`` in functional use and the ports
-  in test mode. The design already behaved so.
+  in test mode. The design already behaved so. The testbench's reset runs
+  report resets of 4 to 8 edges with 5 the minimum; their stimulus and
+  checks are unchanged, and the ECO's testbench patch still applies.
 
 Sign-off
 ~~~~~~~~
@@ -42,10 +44,10 @@ figures. That build's first ``make signoff SIGNOFF_FLAGS=--release`` failed
 ``record`` in the tile, whose timed endpoints and exceptions had changed as
 intended, and the tops' ``levels`` check on the tile's verdict. The figures
 were recorded with ``signoff run --record`` (the timing group, and size,
-routing and power) on that build and committed (``da4b289``), and a fresh
-clone of that commit, on a copy of the same build folder, in which no stage
-ran again, was judged by one more ``make signoff SIGNOFF_FLAGS=--release``
-(run scan-2):
+routing and power) on that build and committed with documents
+(``da4b289``). A fresh clone of that commit, on a copy of the same build
+folder, in which no stage ran again, was judged by one more ``make signoff
+SIGNOFF_FLAGS=--release`` (run scan-2):
 
 ==============  ==========================================================================
 configuration   verdict of ``signoff run --release`` in ``make signoff``

@@ -14,8 +14,9 @@ Release 1.3.1 (`doc/release_notes.rst`) changes the sign-off constraints
 and the documents, not the design. Scan shift now times `scan_en` at both
 levels, from its 2,000 ps budget to every scan flop's SE pin and every clock
 gate's test enable, which no sign-off mode had timed before
-(`runs/scan_enable.rst`). The documents now give a minimum reset of 5 edges
-and seven rules that they had left unstated. The layouts are release 1.3's.
+(`runs/scan_enable.rst`). The documents now give a minimum reset of 5
+edges, say when the beat after a packet's first beat is taken, and state
+seven rules that they had left unstated. The layouts are release 1.3's.
 
 Release 1.3 added a configuration lock: a write to `CONFIG_LOCK` at `0x42`
 with bit 0 set keeps every later configuration packet from changing the
@@ -30,7 +31,7 @@ The release build of 1.3.1 is a fresh clone of commit `4fb0d99` built from
 an empty build folder. It rebuilt tile-8 and top-15 with every committed
 view equal and applied the ECO with eco-4's spares, nets and figures, and
 was judged at commit `da4b289`, which adds only the recorded sign-off
-figures, so no stage ran again, by one run of `make signoff
+figures and documents, so no stage ran again, by one run of `make signoff
 SIGNOFF_FLAGS=--release` (run scan-2, `runs/release_1_3_1_signoff.txt`):
 **SIGNOFF PASS** for `stc_tile`, `cesme_stc` and `cesme_stc_lock` under
 the release bars. Every own check passed on both tops, `scan_en` timing at
